@@ -2,14 +2,24 @@
 source flow/top/backend.tcl
 source flow/slice/backend_procs.tcl
 source flow/top/clock_groups.tcl
+source flow/top/eco_procs.tcl
 
-# Two rounds. The first repairs the detailed route; cells that it adds are
+# Four rounds. The first repairs the detailed route; cells that it adds are
 # placed and wired afresh, and its worst port path read 70 ps better before
 # routing than after. The second round repairs the first's result on its
-# own extracted wires, where few cells are new.
+# own extracted wires, where few cells are new. The third does the same and
+# also gives leaf buffers of their own to registers that share a tree net
+# with other branches, makes buffers strong enough for their routed wires,
+# and checks its new cells on global-route wires before the detailed route.
+# The fourth repairs what the third's wires left: its new leaf moved 17 port
+# registers 45 ps later at FF, and one of them missed hold by 0.3 ps after
+# routing against +5 ps before. It keeps a hold margin of 8 ps, since each
+# round's detailed route moves hold by about 5 ps.
 set round $::env(ECO_ROUND)
-set from [dict get {1 10_droute 2 11_eco} $round]
-set to [dict get {1 11_eco 2 11_eco2} $round]
+set from [dict get {1 10_droute 2 11_eco 3 11_eco2 4 11_eco3} $round]
+set to [dict get {1 11_eco 2 11_eco2 3 11_eco3 4 11_eco4} $round]
+set last_round [expr {$round == 3}]
+set hold_margin [expr {$round == 4 ? 8 : 5}]
 flow_load $top_build/$from.odb
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -62,6 +72,10 @@ set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$asap7_primary_suffix]
 set pad_delay 24.0
 set pad_tolerance 12.0
 set clock_net [[$block findBTerm clk] getNet]
+if {$last_round} {
+  set split [split_mixed_leaves $clock_net BUFx8_ASAP7_75t_$asap7_primary_suffix clk_split]
+  puts $handle "registers beside other branches moved onto $split leaf buffers of their own"
+}
 set groups [clock_groups $clock_net]
 sta::worst_slack_cmd max
 set group_target [mean_clock_arrival clk SS]
@@ -126,15 +140,31 @@ foreach cell [lsort -unique $slow_drivers] {
   }
 }
 
+# A buffer with over 250 ps of slew at its loads at SS, within 22% of the
+# Liberty limit of 320 ps, drives a wire too long for it. In the second pass
+# there were two, both BUFx2: one on the scan_in[5] chain across slice 4
+# (305 ps), one ahead of wire24329, whose pin broke the limit (333 ps). The
+# next worst buffer had 239 ps.
+if {$last_round} {
+  puts $handle "scan input buffers moved into the channel under their ports:"
+  set moved 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    incr moved [move_chain_into_channel "scan_in\[$chain\]" $handle]
+  }
+  puts $handle "  $moved in all"
+  puts $handle "buffers upsized on the extracted wires:"
+  puts $handle "  [upsize_weak_buffers 250 12f $handle] in all"
+}
+
 # setup, then hold with the small HB cells freed for it alone
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-fix_hold_misses 5 HB1xp67_ASAP7_75t_$asap7_primary_suffix ""
-trim_hold_cells 40 5
+fix_hold_misses $hold_margin HB1xp67_ASAP7_75t_$asap7_primary_suffix ""
+trim_hold_cells 40 $hold_margin
 
 report_stage $handle "after repair, before routing"
 set means {}
@@ -147,35 +177,28 @@ puts $handle [format "group means %.1f to %.1f ps at SS after the pads, new nets
 report_latencies $handle
 flush $handle
 
-# Only new and resized cells may move, so the rest keeps its wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-    continue
+place_changed_cells $before
+connect_supplies
+
+# The repair estimates new nets on straight lines. In a trial of a third
+# round, the scan_in[5] path through a new repair buffer beside slice 4 read
+# +7.8 ps of setup slack on those estimates and -124.8 ps after routing,
+# since the buffer's wire crossed the slice. The last round
+# routes its changes globally, reads the timing on those wires, and makes
+# the buffers that drive them strong enough before the detailed route.
+if {$last_round} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_stage $handle "after repair, on global-route wires"
+  global_route -start_incremental
+  puts $handle "buffers upsized on the global-route wires:"
+  set upsized [upsize_weak_buffers 250 12f $handle]
+  puts $handle "  $upsized in all"
+  if {$upsized > 0} {
+    place_changed_cells $before
+    connect_supplies
   }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {60 30}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# global_connect passes over an instance marked do not touch, and the clock
-# pads that the ECO adds are so marked: in the second pass 98 of their supply
-# pins were left on no net. The mark is lifted for the connection.
-set held_insts {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held_insts $inst
-  }
-}
-global_connect
-foreach inst $held_insts {
-  $inst setDoNotTouch 1
+  flush $handle
 }
 
 # A net whose pins changed, or whose cells moved or were resized, needs new
@@ -212,6 +235,11 @@ foreach net [$block getNets] {
 puts "nets changed by the repair: $touched, nets routed again: $cleared"
 
 global_route -end_incremental -congestion_report_file $top_build/${to}_congestion.rpt
+if {$last_round} {
+  estimate_parasitics -global_routing
+  report_stage $handle "before the detailed route, on global-route wires"
+  flush $handle
+}
 detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $top_build/${to}_antenna.rpt]

@@ -16,7 +16,7 @@ top_backend = @mkdir -p $(TOP_LOGS) $(TOP_DIR)/xdg && $(TOP_ENV) SLICE_VIEWS=$(T
 top-cts: $(TOP_DIR)/8_cts.odb
 top-groute: $(TOP_DIR)/9_groute.odb
 top-droute: $(TOP_DIR)/10_droute.odb
-top-eco: $(TOP_DIR)/11_eco2.odb
+top-eco: $(TOP_DIR)/11_eco4.odb
 top-finish: $(TOP_DIR)/final.gds
 
 # Clock tree with the slice branch balanced at SS, repair at SS and FF. The
@@ -41,7 +41,8 @@ $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef &: $(TOP_DIR)/9_groute.odb $(
 	$(call top_backend,10_droute,FLOW_CORNERS=SS)
 
 # setup, hold and slew repair on the extracted wires, incremental route
-STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/clock_groups.tcl flow/slice/backend_procs.tcl \
+STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
+  flow/slice/backend_procs.tcl \
   flow/slice/extract.tcl $(TOP_SDC) \
   $(TOP_VIEW_FILES)
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef $(BUILD)/stamps/top_eco.hash
@@ -56,10 +57,27 @@ $(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
 	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=2,11_eco2)
 	@cat $(TOP_DIR)/11_eco2_timing.rpt
 
+# the third round, on the second round's extracted wires, with its changes
+# checked on global-route wires before the detailed route
+$(TOP_DIR)/11_eco3.odb: $(TOP_DIR)/11_eco2.odb $(BUILD)/stamps/top_eco.hash
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco2.odb EXTRACT_TO=$(TOP_DIR)/11_eco2.spef $(call top_time,extract_eco2) \
+	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco2.log flow/slice/extract.tcl
+	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=3,11_eco3)
+	@cat $(TOP_DIR)/11_eco3_timing.rpt
+
+# the fourth round, on the third round's extracted wires
+$(TOP_DIR)/11_eco4.odb: $(TOP_DIR)/11_eco3.odb $(BUILD)/stamps/top_eco.hash
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco3.odb EXTRACT_TO=$(TOP_DIR)/11_eco3.spef $(call top_time,extract_eco3) \
+	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco3.log flow/slice/extract.tcl
+	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=4,11_eco4)
+	@cat $(TOP_DIR)/11_eco4_timing.rpt
+
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
 STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco2.odb \
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco4.odb \
   $(BUILD)/stamps/top_finish.hash
 	$(call top_backend,12_finish,FLOW_CORNERS="SS TT FF")
 	@cat $(TOP_DIR)/12_finish_timing.rpt

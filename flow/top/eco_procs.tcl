@@ -1,0 +1,249 @@
+# Procedures of the top's last ECO round
+
+# Registers on a tree net that also feeds other branches get a leaf buffer of
+# their own, so that the group padding can reach them. In the second pass,
+# 17 registers of report station 3 and the report output hung on one leaf
+# net beside another branch: no group held them, nothing padded them, and
+# they sat 80 ps before the mean arrival at SS. Far registers' own leaf
+# buffers (clk_far_*) on such a net move with the registers.
+proc split_mixed_leaves {root_net master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set pending [list $root_net]
+  set index 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clk_far_* [$inst getName]] && [$iterm isInputSignal]} {
+        lappend registers $iterm
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        incr branches
+      } elseif {[is_branch $iterm]} {
+        lappend pending [[$inst findITerm Y] getNet]
+        incr branches
+      } elseif {[is_register $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0 || $branches == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $leaf
+      $inst setDoNotTouch $held
+    }
+    $buffer setDoNotTouch 1
+    puts "[$net getName]: [llength $registers] registers beside $branches branches moved onto $name"
+    incr index
+  }
+  return $index
+}
+
+# Buffers too weak for the wires they drive. A repair buffer beside a slice
+# can drive a wire across the slice, where no cell can stand: in the second
+# pass two BUFx2 drove wires over slice 4, one of 21 fF, with 305 and 333 ps
+# of slew at SS on the next pins. Each buffer whose loads see more than
+# SLEW_LIMIT ps takes the drive DRIVE ("12f") of its own Vt, unless it is as
+# strong already. The slews are the worst over the corners loaded, on the
+# parasitics loaded, extracted or from global route.
+proc upsize_weak_buffers {slew_limit drive handle} {
+  set count 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ BUFx*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $slew_limit || $size >= [string trimright $drive f]} {
+      continue
+    }
+    set new_master BUFx${drive}_ASAP7_75t_$vt
+    replace_cell $cell [lindex [get_lib_cells */$new_master] 0]
+    puts $handle [format "  %s: %s to %s, %.1f ps of slew at its loads" [$inst getName] $master $new_master $worst]
+    incr count
+  }
+  return $count
+}
+
+# Only new, resized and moved cells may move, so the rest keeps its wires.
+# BEFORE holds each instance's master and location at the start of the round.
+proc place_changed_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {60 30}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# global_connect passes over an instance marked do not touch, and the clock
+# pads that the ECO adds are so marked: in the second pass 98 of their supply
+# pins were left on no net. The mark is lifted for the connection.
+proc connect_supplies {} {
+  set held_insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held_insts $inst
+    }
+  }
+  global_connect
+  foreach inst $held_insts {
+    $inst setDoNotTouch 1
+  }
+}
+
+# The buffers that a port's net passes through, in order, while each net has
+# one load and that load is a buffer
+proc port_buffer_chain {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+# Scan inputs 0 to 7 enter on the north edge above the channel between
+# slices 4 and 5 and run down it to the spine. In the second pass the repair
+# had put three buffers of scan_in[5]'s chain on the strip between slice 4
+# and the die edge, 60 um west of the channel, so that one wire crossed the
+# slice to the spine: 148 ps on that stage at SS, 60 ps short of setup. A
+# buffer of a port's chain that stands on the strip beyond a slice moves
+# into the channel beside the port, spaced evenly between the port and the
+# next buffer of the chain that stays; the detailed placement of the round
+# then finds it a site. Returns the number of buffers moved.
+proc move_chain_into_channel {port handle} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set port_box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set north [expr {$port_y > $middle_y}]
+  # the slices of the port's row, and the channel between them under the port
+  set row {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "urr_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 > $middle_y) == $north} {
+      lappend row $box
+    }
+  }
+  set left ""
+  set right ""
+  foreach box $row {
+    if {[$box xMax] <= $port_x && ($left eq "" || [$box xMax] > $left)} {
+      set left [$box xMax]
+    }
+    if {[$box xMin] >= $port_x && ($right eq "" || [$box xMin] < $right)} {
+      set right [$box xMin]
+    }
+  }
+  if {$left eq "" || $right eq ""} {
+    error "$port stands over no channel"
+  }
+  set channel_x [expr {($left + $right) / 2}]
+  # buffers on the strip between a slice of the row and the die edge, away
+  # from the port, up to the first buffer of the chain that stays
+  set moved {}
+  set next_y ""
+  foreach inst [port_buffer_chain $port] {
+    lassign [$inst getLocation] x y
+    set beyond 0
+    foreach box $row {
+      set outside [expr {$north ? $y > [$box yMax] : $y < [$box yMin]}]
+      if {$outside && $x > [$box xMin] && $x < [$box xMax] && abs($x - $port_x) > 20 * $dbu} {
+        set beyond 1
+      }
+    }
+    if {$beyond} {
+      lappend moved $inst
+    } elseif {[llength $moved] > 0} {
+      set next_y $y
+      break
+    }
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+  if {$next_y eq ""} {
+    error "$port: its chain ends on the strip beyond a slice"
+  }
+  set step [expr {($port_y - $next_y) / ([llength $moved] + 1)}]
+  set index 1
+  foreach inst $moved {
+    lassign [$inst getLocation] x y
+    set new_y [expr {$port_y - $index * $step}]
+    $inst setLocation $channel_x $new_y
+    puts $handle [format "  %s %s: (%.1f, %.1f) to (%.1f, %.1f) um" $port [$inst getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double($channel_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+    incr index
+  }
+  return [llength $moved]
+}
