@@ -225,6 +225,28 @@ foreach line [split [string trim $log] \n] {
   }
 }
 set_propagated_clock [all_clocks]
+
+# In shift mode the SDC holds scan_en at 1. OpenSTA then passes no rising
+# edge through an ICG cell whose test enable is held at 1, and the second run
+# left 8,579 registers of each slice and 5,820 of the top with no clock. The
+# hold moves from the port to the scan flops' SE pins, so that shift paths
+# stay selected, and each clock gate's test enable is left free: the gate then
+# passes the clock, as it does in silicon with its test enable at 1.
+if {$mode eq "shift"} {
+  set scan_enable_pins {}
+  foreach pin [get_pins -hierarchical */SE] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      lappend scan_enable_pins $pin
+    }
+  }
+  if {[llength $scan_enable_pins] == 0} {
+    fail "shift: no scan flop SE pins found"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enable_pins
+  puts "shift: scan_en held at 1 on [llength $scan_enable_pins] scan flop SE pins, clock gates left free"
+}
 step "constraints read"
 
 # The SRAM has a typical view only, so it gets 10% as in the slice constraints
