@@ -14,12 +14,14 @@ source flow/top/eco_procs.tcl
 # The fourth repairs what the third's wires left: its new leaf moved 17 port
 # registers 45 ps later at FF, and one of them missed hold by 0.3 ps after
 # routing against +5 ps before. It keeps a hold margin of 8 ps, since each
-# round's detailed route moves hold by about 5 ps.
+# round's detailed route moves hold by about 5 ps. The fifth keeps that
+# margin and gives paths that a slice launches a hold margin of 16 ps, since
+# flat timing found the slice's timing view about 11 ps optimistic on them.
 set round $::env(ECO_ROUND)
-set from [dict get {1 10_droute 2 11_eco 3 11_eco2 4 11_eco3} $round]
-set to [dict get {1 11_eco 2 11_eco2 3 11_eco3 4 11_eco4} $round]
+set from [dict get {1 10_droute 2 11_eco 3 11_eco2 4 11_eco3 5 11_eco4} $round]
+set to [dict get {1 11_eco 2 11_eco2 3 11_eco3 4 11_eco4 5 11_eco5} $round]
 set last_round [expr {$round == 3}]
-set hold_margin [expr {$round == 4 ? 8 : 5}]
+set hold_margin [expr {$round >= 4 ? 8 : 5}]
 flow_load $top_build/$from.odb
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -164,6 +166,10 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 fix_hold_misses $hold_margin HB1xp67_ASAP7_75t_$asap7_primary_suffix ""
+if {$round == 5} {
+  set padded [pad_slice_launched_hold 16 HB1xp67_ASAP7_75t_$asap7_primary_suffix 40]
+  puts $handle "delay cells on slice-launched hold paths under 16 ps: $padded"
+}
 trim_hold_cells 40 $hold_margin
 
 report_stage $handle "after repair, before routing"

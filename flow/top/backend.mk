@@ -16,7 +16,7 @@ top_backend = @mkdir -p $(TOP_LOGS) $(TOP_DIR)/xdg && $(TOP_ENV) SLICE_VIEWS=$(T
 top-cts: $(TOP_DIR)/8_cts.odb
 top-groute: $(TOP_DIR)/9_groute.odb
 top-droute: $(TOP_DIR)/10_droute.odb
-top-eco: $(TOP_DIR)/11_eco4.odb
+top-eco: $(TOP_DIR)/11_eco5.odb
 top-finish: $(TOP_DIR)/final.gds
 
 # Clock tree with the slice branch balanced at SS, repair at SS and FF. The
@@ -74,10 +74,19 @@ $(TOP_DIR)/11_eco4.odb: $(TOP_DIR)/11_eco3.odb $(BUILD)/stamps/top_eco.hash
 	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=4,11_eco4)
 	@cat $(TOP_DIR)/11_eco4_timing.rpt
 
+# the fifth round, on the fourth round's extracted wires, with the hold
+# margin of slice-launched paths that flat timing called for
+$(TOP_DIR)/11_eco5.odb: $(TOP_DIR)/11_eco4.odb $(BUILD)/stamps/top_eco.hash
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco4.odb EXTRACT_TO=$(TOP_DIR)/11_eco4.spef $(call top_time,extract_eco4) \
+	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco4.log flow/slice/extract.tcl
+	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=5,11_eco5)
+	@cat $(TOP_DIR)/11_eco5_timing.rpt
+
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
 STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco4.odb \
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco5.odb \
   $(BUILD)/stamps/top_finish.hash
 	$(call top_backend,12_finish,FLOW_CORNERS="SS TT FF")
 	@cat $(TOP_DIR)/12_finish_timing.rpt

@@ -247,3 +247,46 @@ proc move_chain_into_channel {port handle} {
   }
   return [llength $moved]
 }
+
+# Hold of paths that a slice launches, with a margin of their own. The
+# top's timing reads a slice through its timing view; flat timing of the
+# fourth round's layout, with the slice netlist and its wires in all eight
+# places, put 40 such endpoints (slice report outputs into report station 3)
+# at -3.7 ps at FF where the top's own timing read +7.1 ps or more: the view
+# reads these paths about 11 ps too good. Each endpoint under MARGIN whose
+# worst hold path starts at a slice gets a delay cell in front of it, while
+# its setup slack keeps SETUP_RESERVE, for up to ROUNDS rounds. Returns the
+# number of cells added.
+proc pad_slice_launched_hold {margin cell setup_reserve {rounds 3}} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set misses {}
+    foreach pin [sta::endpoints] {
+      if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $margin} {
+        continue
+      }
+      set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      if {![string match u_slice* $start]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_reserve} {
+        puts "slice-launched hold miss left for setup: [get_full_name $pin]"
+        continue
+      }
+      lappend misses $pin
+    }
+    if {[llength $misses] == 0} {
+      break
+    }
+    foreach pin $misses {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name slice_hold_delay \
+        -net_name slice_hold_delay_net
+      incr count
+    }
+  }
+  return $count
+}
