@@ -73,6 +73,14 @@ the edge, in an instance whose registers see the clock 773 ps after it on
 average, has a figure of 1000 - 30 + 773 - 900 = 843 ps. Against a budget of
 700 ps its margin is -143 ps.
 
+In shift mode the top's constraints hold ``scan_en`` at 1. OpenSTA passes no
+rising edge through an ICG cell whose test enable is held at 1, so the shift
+sessions of the first two runs left every register behind a clock gate without
+a clock. From the third run on, the shift sessions move that hold from the port
+to the SE pins of the scan flops, so that shift paths stay selected, and leave
+each clock gate's test enable free, so that the gate passes the clock as it
+does with its test enable at 1.
+
 ``make flat-timing`` fails when a setup slack at SS or a hold slack at FF is
 negative anywhere in the flat design or a port margin is negative. It also fails
 when the check cannot be trusted:
@@ -270,6 +278,222 @@ The one setup miss is the top's ``scan_in[5]`` port into ``u_slice4``'s
 The other findings are the registers that no clock reaches in the shift
 sessions, as in the first run: 8,579 per slice and 5,820 in the top, behind
 clock gates whose SE pin shift mode holds at 1.
+
+Third run
+---------
+
+The third run of ``make flat-timing`` (2026-12-26) timed the slice of the
+second pass and the top after its fourth ECO round
+(runs/2026-12-26-top-eco-rounds.rst), with the shift sessions' clock gates
+passing the clock as described above. The budgets were not revised. It failed
+with 20 findings. TT was not timed. The four sessions took 20 minutes, one at a
+time on two threads, beside other runs.
+
+.. list-table:: Worst flat slack, third run (ps)
+   :header-rows: 1
+
+   * - mode
+     - check
+     - corner
+     - worst slack
+     - total negative slack
+     - failing endpoints
+   * - func
+     - setup
+     - SS
+     - +6.3
+     - 0
+     - 0
+   * - func
+     - hold
+     - FF
+     - -3.7
+     - -51.8
+     - 40
+   * - shift
+     - setup
+     - SS
+     - +496.8
+     - 0
+     - 0
+   * - shift
+     - hold
+     - FF
+     - -3.7
+     - -51.8
+     - 40
+
+No register is left without a clock in any session. With the clock gates
+passing the clock, the shift sessions time the same register-to-register paths
+as the functional ones, and their hold figures at FF equal them. The worst hold
+paths run from a slice's ``rpt_data`` output registers into registers of a
+report station (``u_slice3/rpt_data[18]_reg`` to station 3's
+``u_south.g_place[0].header[12]_reg``, -3.7 ps). The top's own timing, with the
+slice's timing view in place of its netlist, put every hold path at +7.1 ps or
+more at FF on this layout. The port rows that miss are the same as in
+the second run, with the same signs; ``scan_in[*]`` at setup is now -15.3 ps in
+func mode (-106.5 ps before) and -308.6 ps in shift mode (-409.4 ps).
+
+.. list-table:: Port margins under zero, third run (ps)
+   :header-rows: 1
+
+   * - mode
+     - port
+     - check
+     - margin
+     - instance
+   * - func and shift
+     - ``ev_credit``
+     - hold
+     - -32.3
+     - u_slice4
+   * - func and shift
+     - ``lko_data[*]``
+     - hold
+     - -26.2
+     - u_slice2
+   * - func and shift
+     - ``qh_data[*]``
+     - hold
+     - -23.4
+     - u_slice4
+   * - func and shift
+     - ``qh_valid``
+     - setup
+     - -78.9
+     - u_slice3
+   * - func and shift
+     - ``rpt_data[*]``
+     - hold
+     - -52.1
+     - u_slice4
+   * - func and shift
+     - ``rpt_last``
+     - hold
+     - -30.7
+     - u_slice3
+   * - func and shift
+     - ``rpt_valid``
+     - hold
+     - -26.2
+     - u_slice5
+   * - func
+     - ``scan_in[*]``
+     - setup
+     - -15.3
+     - u_slice0
+   * - shift
+     - ``scan_in[*]``
+     - setup
+     - -308.6
+     - u_slice0
+   * - func and shift
+     - ``scan_out[*]``
+     - hold
+     - -41.1
+     - u_slice7
+
+These rows are what the rebudget has to settle. Each is a port whose budget in
+the slice constraint set does not hold in the flat design: for a hold row the
+shortest path outside the slice is shorter than the slice's minimum budget
+assumes, for a setup row the longest is longer than its maximum budget allows.
+
+Fourth run
+----------
+
+The fourth run of ``make flat-timing`` (2026-12-26) timed the top after its
+fifth ECO round, which gave hold paths launched by a slice a margin of 16 ps
+after the third run (runs/2026-12-26-top-eco-rounds.rst). The budgets were not
+revised. It failed with 18 findings, all of them port margins; every judged
+slack passes. The four sessions took 20 minutes, one at a time on two
+threads, beside other runs.
+
+.. list-table:: Worst flat slack, fourth run (ps)
+   :header-rows: 1
+
+   * - mode
+     - check
+     - corner
+     - worst slack
+     - total negative slack
+     - failing endpoints
+   * - func
+     - setup
+     - SS
+     - +3.8
+     - 0
+     - 0
+   * - func
+     - hold
+     - FF
+     - +3.6
+     - 0
+     - 0
+   * - shift
+     - setup
+     - SS
+     - +499.4
+     - 0
+     - 0
+   * - shift
+     - hold
+     - FF
+     - +3.6
+     - 0
+     - 0
+
+Hold at SS is not judged by the check, and it misses: -7.2 ps on 35 endpoints
+in both modes (-13.9 ps on 311 in the third run). The sessions at SS write
+only their setup paths, so these endpoints were not read one by one. The top's
+own timing through the slice's timing view puts hold at SS at +8.0 ps or more
+on this layout; the slice alone passes hold at SS.
+
+The port rows that miss, with the worst instance; func and shift agree except
+for ``scan_in[*]``:
+
+.. list-table:: Port margins under zero, fourth run (ps)
+   :header-rows: 1
+
+   * - port
+     - check
+     - margin
+     - instance
+   * - ``ev_credit``
+     - hold
+     - -33.2
+     - u_slice4
+   * - ``lko_data[*]``
+     - hold
+     - -25.7
+     - u_slice2
+   * - ``qh_data[*]``
+     - hold
+     - -23.9
+     - u_slice4
+   * - ``qh_valid``
+     - setup
+     - -82.9
+     - u_slice3
+   * - ``rpt_data[*]``
+     - hold
+     - -51.9
+     - u_slice3
+   * - ``rpt_last``
+     - hold
+     - -30.9
+     - u_slice3
+   * - ``rpt_valid``
+     - hold
+     - -26.6
+     - u_slice5
+   * - ``scan_in[*]``
+     - setup
+     - -17.7 (func), -308.7 (shift)
+     - u_slice0
+   * - ``scan_out[*]``
+     - hold
+     - -39.6
+     - u_slice7
 
 First run tables
 ----------------

@@ -1,14 +1,15 @@
-Top ECO rounds three and four
-=============================
+Top ECO rounds three to five
+============================
 
 The second pass left the top with four misses in its whole sign-off run: setup
 at SS -60.3 ps on ``scan_in[5]`` into ``u_slice4/scan_in[1]``, hold at SS -1.1
 ps on ``u_slice1/rpt_data[27]``, 17 port registers 80.4 ps (SS) and 51.9 ps
 (TT) from the mean clock arrival, and one pin over the Liberty slew limit
-(``wire24329/A``, 333.1 ps against 320). This run record covers two more ECO
-rounds on the routed database, both in the committed ECO stage
-(``flow/top/11_eco.tcl`` with ``flow/top/eco_procs.tcl``, ``ECO_ROUND`` 3 and
-4), run by ``make top-finish`` from the second round's database.
+(``wire24329/A``, 333.1 ps against 320). This run record covers three more ECO
+rounds on the routed database, all in the committed ECO stage
+(``flow/top/11_eco.tcl`` with ``flow/top/eco_procs.tcl``, ``ECO_ROUND`` 3 to
+5), run by make from the second round's database, and the flat timing runs
+and sign-off runs that judged them.
 
 Causes
 ------
@@ -62,6 +63,16 @@ Round 4 is the plain repair on round 3's extracted wires, with a hold margin
 of 8 ps instead of 5, since each round's detailed route moved hold by about
 5 ps (round 3's worst FF hold read +5.0 ps before routing and -0.3 ps after).
 
+Round 5 keeps that margin and adds ``pad_slice_launched_hold``: each endpoint
+whose worst hold path starts at a slice and has less than 16 ps of hold slack
+gets an HB1xp67 delay cell in front of it, while its setup slack keeps 40 ps.
+The third flat timing run (doc/budget_table.rst) had timed round 4's layout
+with the slice netlist and its wires in all eight places and found 40 such
+endpoints, slice report outputs into report station 3, at -3.7 ps at FF,
+where the top's own timing through the slice's timing view read +7.1 ps or
+more: the view reads these paths about 11 ps too good. Round 5 put 348 delay
+cells in.
+
 Figures
 -------
 
@@ -107,6 +118,16 @@ load SS and FF; the finish session loads SS, TT and FF.
      - +6.0
      - +7.1
      - 18.5 / 24.4 / 27.9
+   * - round 5, after repair, before routing
+     - +5.4
+     - +16.1
+     - +8.0
+     -
+   * - round 5 finished, extracted
+     - +5.9
+     - +8.0
+     - +5.4
+     - 41.7 / 41.3 / 41.1
 
 Hold read on global-route wires is not a guide here: the estimate moves the
 clock wires as well, and the same database read -0.3 ps at FF once routed and
@@ -116,14 +137,151 @@ added, 2 removed). No pin is over the Liberty slew limit after round 3 or 4.
 The worst clock-pin slew at TT, 71.1 ps, is at the slice clock pin
 ``u_slice1/clk``, which is no register clock pin.
 
-Both rounds routed with 0 violations and 0 antenna violations. Run times at 8
-threads beside another 6-thread run: round 3 23.1 min, round 4 22.4 min,
-finish 3.0 min.
+After round 5 the port register furthest from the mean is ``rpt_data[0]_reg``,
+41.7 ps late at SS: it sits on a far register's own leaf (``clk_far_22``, 36 ps)
+behind the report output's data gate, and round 5's pads moved that gate's
+group 28 ps later to bring the group's mean to the target.
 
-Build notes. The ECO script was edited twice (round 3, then round 4); each
-time the content stamp of the ECO stages changed, and rounds 1 and 2, whose
-code paths the edits leave as they were, were not rerun: their stamp was
-written again and their databases touched in order. A first start of round 4
+All three rounds routed with 0 violations and 0 antenna violations. Run times
+at 8 threads beside another 6-thread run: round 3 23.1 min, round 4 22.4 min,
+round 5 21.8 min, finish 3.0 min.
+
+Build notes. The ECO script was edited three times (rounds 3, 4 and 5); each
+time the content stamp of the ECO stages changed, and the earlier rounds,
+whose code paths the edits leave as they were, were not rerun: their stamp was
+written again and their databases touched in order. Round 5's finish stage ran
+with the committed script into a scratch folder while the sign-off of round 4
+was still reading the final files, and its outputs were then copied into
+``build/top`` and the GDS streamed by make. A first start of round 4
 stopped on a syntax error in ``11_eco3.spef``: a second make, started for a
 flat timing probe, began the same extraction into that file while round 4 was
 reading it. That make was stopped and round 4 started again.
+
+Top sign-off of round 4
+-----------------------
+
+``signoff run signoff/condor_urr.toml`` (whole, both modes, 8 jobs beside other
+runs, about 110 minutes) on round 4's finished layout: SIGNOFF OPEN, 28 checks
+pass, and the only open check is levels, since the slice is OPEN. The four
+rows of ``signoff/pending`` for the top were taken out before the run, and
+none of their misses came back.
+
+.. list-table:: Top sign-off, second pass and round 4
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - round 4
+   * - setup at SS
+     - -60.3 ps (``scan_in[5]``)
+     - +7.2 ps (``u_crossbar.read_ptr[5]_reg`` to a data gate's ENA)
+   * - hold at SS / TT / FF
+     - -1.1 / pass / pass
+     - +6.0 / +9.7 / +7.1 ps
+   * - port registers from the mean, SS / TT / FF
+     - 80.4 / 51.9 / 33.5 ps
+     - 18.5 / 24.4 / 27.9 ps
+   * - worst slew against the Liberty limit of 320 ps
+     - 333.1 ps (``wire24329/A``)
+     - 275.3 ps (same pin, after its driver became BUFx12f)
+   * - clock-pin slew at TT
+     - 56.9 ps
+     - 37.0 ps
+   * - IR drop VDD / VSS
+     - 1.89 / 1.77%
+     - 1.89 / 1.77%
+   * - DRC
+     - clean, 738 sampled windows
+     - clean, 258 rules on 738 of the die's 3,686 windows
+
+The sign-off's report of this run was kept aside (``build/top_signoff_round4``)
+and its figures in ``runs/signoff.csv`` were replaced by the next run's.
+
+Flat timing
+-----------
+
+Two runs of ``make flat-timing`` (doc/budget_table.rst, third and fourth run).
+Before the third, the shift sessions were changed: OpenSTA passes no clock
+edge through an ICG cell whose test enable is held at 1, which had left 8,579
+registers per slice and 5,820 in the top without a clock in shift mode. The
+hold at 1 now sits on the scan flops' SE pins and the clock gates' test
+enables are free; no register is left without a clock.
+
+.. list-table:: Flat timing, judged slacks (ps)
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at FF
+     - findings
+   * - second (second pass)
+     - -66.6 (1)
+     - -6.1 (88)
+     - 25
+   * - third (top after round 4)
+     - +6.3
+     - -3.7 (40)
+     - 20
+   * - fourth (top after round 5)
+     - +3.8
+     - +3.6
+     - 18
+
+The findings left are the port budget rows, the same ports in each run. Hold
+at SS, which the check does not judge, reads -7.2 ps on 35 endpoints in the
+fourth run. The scan shift simulation passes on round 5's netlist (9 chains,
+11,020 cycles), and the SLVT share of the top's final netlist is 2.1%.
+
+Next steps
+----------
+
+- Revise the slice port budgets from the flat table (qh_valid setup, the hold
+  rows of the slice outputs and of ev_credit, lko_data and scan_out), rebuild
+  the slice and the top on the new slice constraints, and fill the after
+  columns.
+- Judge flat hold at SS as well, and look at the 35 endpoints that miss there.
+- Fold the ECO's later rounds into earlier stages: the tree stage can give
+  registers on mixed tree nets their own leaf, and the placement repair can
+  keep scan input buffers in the channel, so that a clean build needs fewer
+  rounds.
+
+Top sign-off of round 5
+-----------------------
+
+The whole run repeated on round 5's finished layout (build/top_signoff, 8 jobs
+beside other runs, 108 minutes): SIGNOFF OPEN, 28 checks pass, the only open
+check is levels. This is the top's sign-off of record (``runs/signoff.csv``).
+
+.. list-table:: Top sign-off, rounds 4 and 5
+   :header-rows: 1
+
+   * - figure
+     - round 4
+     - round 5
+   * - setup at SS
+     - +7.2 ps
+     - +5.9 ps (``u_crossbar.read_ptr[7]_reg`` to a data gate's ENA)
+   * - hold at SS / TT / FF
+     - +6.0 / +9.7 / +7.1 ps
+     - +12.1 / +14.6 / +5.4 ps
+   * - port registers from the mean, SS / TT / FF
+     - 18.5 / 24.4 / 27.9 ps
+     - 41.7 / 41.3 / 41.1 ps (``rpt_data[0]_reg``)
+   * - worst slew against 320 ps
+     - 275.3 ps
+     - 275.3 ps
+   * - clock-pin slew at TT
+     - 37.0 ps
+     - 37.4 ps
+   * - IR drop VDD / VSS
+     - 1.89 / 1.77%
+     - 1.89 / 1.77%; flat sum 2.06 / 1.94% (``make ir-sum``)
+   * - DRC
+     - clean
+     - clean, 258 rules on 738 of 3,686 windows
+   * - power
+     - 567.9 mW
+     - 567.9 mW
+
+Round 5 was kept over round 4 for the flat hold at FF (+3.6 ps against
+-3.7 ps), at the price of 14 ps of the port register margin.

@@ -149,6 +149,46 @@ estimate. Area is the die.
      -
      -
      - doc/budget_table.rst
+   * - ECO rounds 3 and 4: own leaf for mixed tree nets, scan buffers into the channel, weak buffers upsized
+     - top
+     - sign-off, both modes
+     - +7.2
+     - 0
+     - +7.1 (+6.0 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-26-top-eco-rounds
+   * - third flat run, top after round 4, shift-mode clock gates passing the clock
+     - both
+     - flat timing
+     - +6.3
+     - 0
+     - -3.7
+     -
+     -
+     -
+     - doc/budget_table.rst
+   * - ECO round 5: hold margin of 16 ps on slice-launched paths
+     - top
+     - sign-off, both modes
+     - +5.9
+     - 0
+     - +5.4 (+12.1 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-26-top-eco-rounds
+   * - fourth flat run, top after round 5
+     - both
+     - flat timing
+     - +3.8
+     - 0
+     - +3.6
+     -
+     -
+     -
+     - doc/budget_table.rst
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

@@ -13,17 +13,18 @@ around the shared top level `condor_urr`.
 ## Targets and results
 
 Figures come from the sign-off runs and flow reports named in the last column,
-all made on 2026-12-25 and 2026-12-26 from the RTL frozen at commit `28da7f9`,
-on the layouts of the second back-end pass (`runs/2026-12-25-second-pass.rst`).
+all made on 2026-12-25 and 2026-12-26 from the RTL frozen at commit `28da7f9`:
+the slice of the second back-end pass (`runs/2026-12-25-second-pass.rst`) and
+the top after its fifth ECO round (`runs/2026-12-26-top-eco-rounds.rst`).
 Only a SIGNOFF PASS from the sign-off command signs a level off, and neither
 level has one yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +12.4 ps; top -60.3 ps on 1 endpoint (`scan_in[5]` into a slice's scan input); flat -66.6 ps on the same path | sign-off runs of both levels, `make flat-timing` |
-| hold at SS, TT and FF | 10 ps uncertainty | slice +7.8 ps; top -1.1 ps at SS on 1 endpoint, TT and FF pass; flat -6.1 ps at FF on 88 endpoints | same |
-| clock-pin slew at TT | at most 60 ps | slice 36.1 ps, top 56.9 ps | sign-off runs |
-| port registers from the mean clock arrival | 5% of the period (50 ps) | slice 40.9 ps; top 80.4 ps at SS and 51.9 ps at TT on 1 of 257 | sign-off runs |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +12.4 ps; top +5.9 ps; flat +3.8 ps | sign-off runs of both levels, `make flat-timing` |
+| hold at SS, TT and FF | 10 ps uncertainty | slice +7.8 ps; top +12.1 / +14.6 / +5.4 ps at SS / TT / FF; flat +3.6 ps at FF, -7.2 ps at SS on 35 endpoints (not judged by the flat check) | same |
+| clock-pin slew at TT | at most 60 ps | slice 36.1 ps, top 37.4 ps | sign-off runs |
+| port registers from the mean clock arrival | 5% of the period (50 ps) | slice 40.9 ps; top 41.7 ps at SS, 41.3 at TT, 41.1 at FF (`rpt_data[0]_reg`) | sign-off runs |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | bench run `workload` |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | bench runs `hot` |
 | event to quota-hold notice | at most 12 cycles | 10 cycles | bench run `latency` |
@@ -32,8 +33,8 @@ level has one yet.
 | subsystem cells | about 190,000 | 328,854 at synthesis | both of the above |
 | SLVT share | at most 32% per level | slice 5.0%, top 2.1% in the final netlists | `make vt-final` |
 | static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.18%, top 1.89%; flat 2.06% on VDD and 1.94% on VSS | sign-off runs, `make ir-sum` |
-| DRC and LVS | clean | slice clean, top clean (DRC on 738 sampled windows) | sign-off runs |
-| flat timing over both levels | one slice constraint set in eight places | second run fails with 25 findings (one setup path, hold at FF, port budgets, shift-mode registers behind clock gates); port budget table in `doc/budget_table.rst` | `make flat-timing` |
+| DRC and LVS | clean | slice clean, top clean (DRC deck on 738 of 3,686 windows) | sign-off runs |
+| flat timing over both levels | one slice constraint set in eight places | fourth run: every judged slack passes; fails with 18 port budget findings (the budgets are not revised yet); port budget table in `doc/budget_table.rst` | `make flat-timing` |
 | scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices, all pass on the final netlists | `make checks` |
 
 The cell counts are far over the estimates. The Size section of the
@@ -45,23 +46,24 @@ The RTL is frozen at commit `28da7f9` (the last change to `rtl/`). A later RTL
 change needs a reason from a report, a review or a failing test.
 
 Both levels are routed to GDS, and each has a whole sign-off run in both modes
-(`func`, `shift`) on the layouts of the second pass. Every miss stands in
-`signoff/pending` with its figure.
+(`func`, `shift`) on its final layout. Every miss stands in `signoff/pending`
+with its figure.
 
 - Slice: SIGNOFF OPEN. Every check passes except the mutant draw, which
-  catches 25 of 30 against a bar of 26.
-- Top: SIGNOFF OPEN (the slice level is OPEN, so the levels check is too).
-  Setup at SS misses by 60.3 ps on one path, `scan_in[5]` straight from its
-  port into a slice's scan input across the die; hold misses by 1.1 ps at SS
-  on one slice output; one port register group lies 80.4 ps (SS) and 51.9 ps
-  (TT) from the mean clock arrival; one pin on the `scan_in[5]` net is over
-  the Liberty slew limit (333.1 ps against 320). Everything else passes.
-- Flat timing across both levels fails in setup at SS (-66.6 ps, the same
-  scan input path), hold at FF (-6.1 ps) and port budgets, 25 findings in all.
-  The rebudget has not been done.
-- `make signoff` has not been run end to end from a clean checkout; each
-  stage of both levels was run by make from the committed scripts, with the
-  exceptions that the second-pass record states.
+  catches 25 of 30 against a bar of 26; the pending row gives each survivor's
+  reason.
+- Top: SIGNOFF OPEN, only because the slice level is OPEN (the levels
+  check). Its other 28 checks pass in both modes, with setup +5.9 ps at SS
+  and hold +5.4 ps at FF, after five ECO rounds on the routed database.
+- Flat timing across both levels: every judged slack passes (setup at SS
+  +3.8 ps, hold at FF +3.6 ps). It fails on 18 port budget findings, since the
+  slice's port budgets have not been revised from the flat table yet, and hold
+  at SS, which it does not judge, misses by 7.2 ps on 35 endpoints.
+- `make signoff` from a clean checkout ran once, on the second pass's
+  commit `00b81d3` (`runs/2026-12-26-clean-make-signoff.rst`): both levels
+  were built to GDS and the slice's sign-off gave the same verdict, but the
+  top's sign-off was stopped by the kernel for memory beside another run, so
+  the target failed. It has not run with the five-round ECO.
 
 The records in `runs/` give the causes and the next steps.
 
@@ -78,7 +80,7 @@ inputs changes.
 | `make slice-abstract` | slice LEF and one Liberty view per corner for the top |
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
 | `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
-| `make top-finish` | top clock tree, routing, ECO, fill and the assembled subsystem GDS, on the slice views |
+| `make top-finish` | top clock tree, routing, five ECO rounds on extracted wires, fill and the assembled subsystem GDS, on the slice views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode (`build/slice_signoff`, `build/top_signoff`), then flat timing, the scan and four-state simulations and the flat IR sum |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
 | `make checks`, `make ir-sum` | scan shift through every chain of both final netlists, the four-state reset simulation, the flat IR-drop sum; `make checks-cases` and `make flat-timing-cases` show each check failing on its bad inputs |
