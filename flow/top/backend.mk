@@ -49,39 +49,23 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef $(BUIL
 	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=1)
 	@cat $(TOP_DIR)/11_eco_timing.rpt
 
-# the second round, on the first round's extracted wires
-$(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
+# Rounds 2 to 5, each on the extracted wires of the round before: the third
+# also checks its changes on global-route wires before the detailed route, the
+# fifth keeps the hold margin of slice-launched paths that flat timing called
+# for (flow/top/11_eco.tcl gives each round's steps).
+# $(1) round, $(2) the database it starts from
+define top_eco_round
+$(TOP_DIR)/11_eco$(1).odb: $(TOP_DIR)/$(2).odb $(BUILD)/stamps/top_eco.hash
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco.odb EXTRACT_TO=$(TOP_DIR)/11_eco.spef $(call top_time,extract_eco) \
-	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco.log flow/slice/extract.tcl
-	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=2,11_eco2)
-	@cat $(TOP_DIR)/11_eco2_timing.rpt
-
-# the third round, on the second round's extracted wires, with its changes
-# checked on global-route wires before the detailed route
-$(TOP_DIR)/11_eco3.odb: $(TOP_DIR)/11_eco2.odb $(BUILD)/stamps/top_eco.hash
-	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco2.odb EXTRACT_TO=$(TOP_DIR)/11_eco2.spef $(call top_time,extract_eco2) \
-	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco2.log flow/slice/extract.tcl
-	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=3,11_eco3)
-	@cat $(TOP_DIR)/11_eco3_timing.rpt
-
-# the fourth round, on the third round's extracted wires
-$(TOP_DIR)/11_eco4.odb: $(TOP_DIR)/11_eco3.odb $(BUILD)/stamps/top_eco.hash
-	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco3.odb EXTRACT_TO=$(TOP_DIR)/11_eco3.spef $(call top_time,extract_eco3) \
-	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco3.log flow/slice/extract.tcl
-	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=4,11_eco4)
-	@cat $(TOP_DIR)/11_eco4_timing.rpt
-
-# the fifth round, on the fourth round's extracted wires, with the hold
-# margin of slice-launched paths that flat timing called for
-$(TOP_DIR)/11_eco5.odb: $(TOP_DIR)/11_eco4.odb $(BUILD)/stamps/top_eco.hash
-	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco4.odb EXTRACT_TO=$(TOP_DIR)/11_eco4.spef $(call top_time,extract_eco4) \
-	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_eco4.log flow/slice/extract.tcl
-	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=5,11_eco5)
-	@cat $(TOP_DIR)/11_eco5_timing.rpt
+	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/$(2).odb EXTRACT_TO=$(TOP_DIR)/$(2).spef $(call top_time,extract_$(2)) \
+	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_$(2).log flow/slice/extract.tcl
+	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=$(1),11_eco$(1))
+	@cat $(TOP_DIR)/11_eco$(1)_timing.rpt
+endef
+$(eval $(call top_eco_round,2,11_eco))
+$(eval $(call top_eco_round,3,11_eco2))
+$(eval $(call top_eco_round,4,11_eco3))
+$(eval $(call top_eco_round,5,11_eco4))
 
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
