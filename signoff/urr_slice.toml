@@ -20,6 +20,14 @@ sdc = ["constraints/urr_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/urr_slice_shift.sdc"]
 
+# The seconds WRAP run needs about 9.5 million cycles (27 s of RTL simulation), too
+# long for the gate-level repeats of the main runs, so it stands as a bench of its own.
+[[extra_bench]]
+top = "urr_slice_tb"
+files = ["rtl/model/ICGx1_ASAP7_75t_R.sv", "tb/urr_ref_model.sv", "tb/urr_slice_tb.sv"]
+plusargs = ["+test=wrap"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

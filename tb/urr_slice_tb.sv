@@ -70,6 +70,7 @@ module urr_slice_tb;
   localparam int LINK_CREDITS = 2;
   localparam int REPORT_CREDITS = 2;
   localparam int MARKER = 1023;
+  localparam int REASON_WRAP_BIT = 7;
   // coalescing buffer entries per bank
   localparam int CB_ROWS = 4;
   // slice input flop to notice output flop, cycles 3 to 8 of the event-to-notice table
@@ -141,6 +142,7 @@ module urr_slice_tb;
 
   bit beat0_held;
   logic [127:0] beat0;
+  int wrap_reports [4];
   longint unsigned report_cycle [SLICE_RULES];
   longint unsigned link_sent_cycle;
 
@@ -272,6 +274,7 @@ module urr_slice_tb;
     end
     beat0_held = 1'b0;
     rule = beat0[9:0];
+    if (rule >= SLICE_RULES - 4 && beat0[16 + REASON_WRAP_BIT]) wrap_reports[rule % 4]++;
     scoreboard.report_in(rule, beat0[24:16], 16'd0, rpt_data, 0, cycle);
     report_cycle[rule] = cycle;
     report_return.push_back(cycle + credit_delay);
@@ -449,9 +452,13 @@ module urr_slice_tb;
     ->clk_step;
   end
 
+  // The wrap run needs about 9.5 million cycles; every other run ends within 400,000.
   initial begin
-    #400000.0;
-    $display("BENCH FAIL watchdog: test %s still running at %0t", test_name, $time);
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "hot";
+    if (name == "wrap") #12000000.0;
+    else #400000.0;
+    $display("BENCH FAIL watchdog: test %s still running at %0t", name, $time);
     $finish;
   end
 
@@ -1100,6 +1107,34 @@ module urr_slice_tb;
     reset_in_sweep();
   endtask
 
+  // WRAP on active seconds (specification, Sweep walker). Row 255 of each bank
+  // (rules 1020 to 1023, the last the marker) gets one event ahead of every sweep,
+  // so each sweep adds one to their active seconds; the 32,768th sweep moves bit 15
+  // and reports WRAP in every bank, and the two sweeps after it must not. No input
+  // presets the count, so this run takes about 9.5 million cycles and stands
+  // outside the main list of runs (sign-off's gate-level repeats).
+  task automatic run_wrap();
+    int sweeps;
+    sweeps = 32770;
+    power_on();
+    for (int index = 0; index < sweeps; index++) begin
+      for (int bank = 0; bank < 4; bank++) push_event(SLICE_RULES - 4 + bank, bank[0], 32'd1);
+      wait_intake_empty(2000);
+      @(clk_step);
+      tick_request += 1;
+      while (tick_request != 0) @(clk_step);
+      wait_rule_reports(MARKER, 6000);
+      if (index % 4096 == 4095)
+        $display("wrap: %0d sweeps, WRAP reports from rules 1020 to 1023: %0d %0d %0d %0d", index + 1, wrap_reports[0],
+                 wrap_reports[1], wrap_reports[2], wrap_reports[3]);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (wrap_reports[bank] != 1)
+        fail($sformatf("rule %0d reported WRAP %0d times in %0d active sweeps, expected once", SLICE_RULES - 4 + bank,
+                       wrap_reports[bank], sweeps));
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     scoreboard = new(1'b1);
@@ -1136,6 +1171,7 @@ module urr_slice_tb;
     write_last_beat = 0;
     write_done_cycle = 0;
     beat0_held = 1'b0;
+    wrap_reports = '{0, 0, 0, 0};
     link_sent_cycle = 0;
     tick_request = 0;
     ticks_lost = 0;
@@ -1182,6 +1218,7 @@ module urr_slice_tb;
       "reset": run_reset();
       "merge": run_merge();
       "evict": run_evict();
+      "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
