@@ -14,7 +14,8 @@ How the table is made
 
 ``make flat-timing`` times the routed subsystem flat in OpenSTA, in four
 sessions: functional and scan shift mode, each at SS (0.63 V, 100 C) for setup
-and at FF (0.77 V, 0 C) for hold. Each session reads the kit's Liberty for its
+and hold and at FF (0.77 V, 0 C) for hold. Up to the fourth run the sessions at
+SS timed setup only. Each session reads the kit's Liberty for its
 corner with the SRAM's typical view, the top's final netlist and the slice's
 final netlist, which is linked into all eight instances. It then reads the top's
 SPEF and the slice's SPEF into each instance (``read_spef -path``). ASAP7 has one
@@ -45,7 +46,7 @@ registers and hold figures from the mean early arrival. Only paths launched by
      - latest arrival at the slice pin, less the mean late clock arrival
      - maximum budget less the figure
    * - input
-     - hold, FF
+     - hold, SS and FF
      - earliest arrival at the slice pin, less the mean early clock arrival
      - the figure less the minimum budget
    * - output
@@ -54,7 +55,7 @@ registers and hold figures from the mean early arrival. Only paths launched by
        the required time at the slice pin
      - maximum budget less the figure
    * - output
-     - hold, FF
+     - hold, SS and FF
      - mean early clock arrival plus the hold uncertainty, less the hold
        required time at the slice pin
      - the figure less the minimum budget
@@ -81,8 +82,9 @@ to the SE pins of the scan flops, so that shift paths stay selected, and leave
 each clock gate's test enable free, so that the gate passes the clock as it
 does with its test enable at 1.
 
-``make flat-timing`` fails when a setup slack at SS or a hold slack at FF is
-negative anywhere in the flat design or a port margin is negative. It also fails
+``make flat-timing`` fails when a setup or hold slack at SS or a hold slack at
+FF is negative anywhere in the flat design or a port margin is negative. Up to
+the fourth run hold at SS was timed but not judged. It also fails
 when the check cannot be trusted:
 
 - a module or port of the netlists does not link, other than the tap cells,
@@ -102,8 +104,9 @@ The output of ``make flat-timing`` is written to ``build/flat_timing``
 ``budget_table.rst`` with the table below. Given an earlier
 ``budget_table.csv`` in ``FLAT_TIMING_BEFORE``, the generated table fills its
 after columns from the new run. ``make flat-timing-cases`` shows that the check
-fails on its bad inputs in ``tests/cases``: one slice's SPEF left out and the
-event input budget cut to 100 ps.
+fails on its bad inputs in ``tests/cases``: one slice's SPEF left out, every
+cell of one slice 20% faster on early paths (hold at SS), and the event input
+budget cut to 100 ps.
 
 First run
 ---------
@@ -493,6 +496,123 @@ for ``scan_in[*]``:
    * - ``scan_out[*]``
      - hold
      - -39.6
+     - u_slice7
+
+Fifth run
+---------
+
+The fifth run (2026-12-26) timed the top after its sixth ECO round, which gave
+paths launched by a slice a hold margin of 28 ps at SS in the top's own timing
+(runs/2026-12-26-eco-round6.rst), and judged hold at SS for the first time. The
+fourth run's layout fails that judgement: its summaries, read again with hold at
+SS judged, give -7.2 ps on 35 endpoints in both modes. The budgets were not
+revised. The run failed with 18 findings, all of them port margins; every
+judged slack passes. The four sessions took 10 minutes, two at a time on three
+threads, beside a sign-off run and a slice build (6.7 GB each).
+
+.. list-table:: Worst flat slack, fifth run (ps)
+   :header-rows: 1
+
+   * - mode
+     - check
+     - corner
+     - worst slack
+     - total negative slack
+     - failing endpoints
+   * - func
+     - setup
+     - SS
+     - +5.6
+     - 0
+     - 0
+   * - func
+     - hold
+     - SS
+     - +3.7
+     - 0
+     - 0
+   * - func
+     - hold
+     - FF
+     - +2.9
+     - 0
+     - 0
+   * - shift
+     - setup
+     - SS
+     - +497.4
+     - 0
+     - 0
+   * - shift
+     - hold
+     - SS
+     - +3.7
+     - 0
+     - 0
+   * - shift
+     - hold
+     - FF
+     - +2.9
+     - 0
+     - 0
+
+The port rows that miss, with the worst instance; func and shift agree except
+for ``scan_in[*]``. Hold rows now take the worse of SS and FF, and SS binds
+every one of them: read at FF alone (the same sessions with the SS hold lines
+left out), they are within 1 ps of the fourth run's.
+
+.. list-table:: Port margins under zero, fifth run (ps)
+   :header-rows: 1
+
+   * - port
+     - check
+     - margin (SS and FF)
+     - margin at FF alone
+     - instance
+   * - ``ev_credit``
+     - hold
+     - -52.4
+     - -33.1
+     - u_slice4
+   * - ``lko_data[*]``
+     - hold
+     - -60.8
+     - -26.6
+     - u_slice2
+   * - ``qh_data[*]``
+     - hold
+     - -70.9
+     - -23.3
+     - u_slice4
+   * - ``qh_valid``
+     - setup
+     - -82.0
+     - 
+     - u_slice3
+   * - ``rpt_data[*]``
+     - hold
+     - -104.0
+     - -52.6
+     - u_slice5 (u_slice3 at FF)
+   * - ``rpt_last``
+     - hold
+     - -55.1
+     - -30.3
+     - u_slice4 (u_slice3 at FF)
+   * - ``rpt_valid``
+     - hold
+     - -49.5
+     - -26.1
+     - u_slice4 (u_slice5 at FF)
+   * - ``scan_in[*]``
+     - setup
+     - -16.1 (func), -309.2 (shift)
+     - 
+     - u_slice0
+   * - ``scan_out[*]``
+     - hold
+     - -72.3
+     - -41.0
      - u_slice7
 
 First run tables

@@ -4,7 +4,7 @@ source flow/slice/backend_procs.tcl
 source flow/top/clock_groups.tcl
 source flow/top/eco_procs.tcl
 
-# Four rounds. The first repairs the detailed route; cells that it adds are
+# Six rounds. The first repairs the detailed route; cells that it adds are
 # placed and wired afresh, and its worst port path read 70 ps better before
 # routing than after. The second round repairs the first's result on its
 # own extracted wires, where few cells are new. The third does the same and
@@ -16,10 +16,13 @@ source flow/top/eco_procs.tcl
 # routing against +5 ps before. It keeps a hold margin of 8 ps, since each
 # round's detailed route moves hold by about 5 ps. The fifth keeps that
 # margin and gives paths that a slice launches a hold margin of 16 ps, since
-# flat timing found the slice's timing view about 11 ps optimistic on them.
+# flat timing found the slice's timing view about 11 ps optimistic on them at
+# FF. The sixth gives them 28 ps at SS, since flat timing of the fifth's
+# layout found the view 19 to 20 ps optimistic there (35 endpoints at up to
+# -7.2 ps, where the view read +12.1 ps), and keeps 16 ps at FF.
 set round $::env(ECO_ROUND)
-set from [dict get {1 10_droute 2 11_eco 3 11_eco2 4 11_eco3 5 11_eco4} $round]
-set to [dict get {1 11_eco 2 11_eco2 3 11_eco3 4 11_eco4 5 11_eco5} $round]
+set from [dict get {1 10_droute 2 11_eco 3 11_eco2 4 11_eco3 5 11_eco4 6 11_eco5} $round]
+set to [dict get {1 11_eco 2 11_eco2 3 11_eco3 4 11_eco4 5 11_eco5 6 11_eco6} $round]
 set last_round [expr {$round == 3}]
 set hold_margin [expr {$round >= 4 ? 8 : 5}]
 flow_load $top_build/$from.odb
@@ -167,8 +170,12 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 fix_hold_misses $hold_margin HB1xp67_ASAP7_75t_$asap7_primary_suffix ""
 if {$round == 5} {
-  set padded [pad_slice_launched_hold 16 HB1xp67_ASAP7_75t_$asap7_primary_suffix 40]
+  set padded [pad_slice_launched_hold {SS 16 FF 16} HB1xp67_ASAP7_75t_$asap7_primary_suffix 40]
   puts $handle "delay cells on slice-launched hold paths under 16 ps: $padded"
+}
+if {$round == 6} {
+  set padded [pad_slice_launched_hold {SS 28 FF 16} HB1xp67_ASAP7_75t_$asap7_primary_suffix 40]
+  puts $handle "delay cells on slice-launched hold paths under 28 ps at SS or 16 ps at FF: $padded"
 }
 trim_hold_cells 40 $hold_margin
 

@@ -16,7 +16,7 @@ top_backend = @mkdir -p $(TOP_LOGS) $(TOP_DIR)/xdg && $(TOP_ENV) SLICE_VIEWS=$(T
 top-cts: $(TOP_DIR)/8_cts.odb
 top-groute: $(TOP_DIR)/9_groute.odb
 top-droute: $(TOP_DIR)/10_droute.odb
-top-eco: $(TOP_DIR)/11_eco5.odb
+top-eco: $(TOP_DIR)/11_eco6.odb
 top-finish: $(TOP_DIR)/final.gds
 
 # Clock tree with the slice branch balanced at SS, repair at SS and FF. The
@@ -49,10 +49,10 @@ $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef $(BUIL
 	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=1)
 	@cat $(TOP_DIR)/11_eco_timing.rpt
 
-# Rounds 2 to 5, each on the extracted wires of the round before: the third
+# Rounds 2 to 6, each on the extracted wires of the round before: the third
 # also checks its changes on global-route wires before the detailed route, the
-# fifth keeps the hold margin of slice-launched paths that flat timing called
-# for (flow/top/11_eco.tcl gives each round's steps).
+# fifth and sixth keep the hold margins of slice-launched paths that flat
+# timing called for (flow/top/11_eco.tcl gives each round's steps).
 # $(1) round, $(2) the database it starts from
 define top_eco_round
 $(TOP_DIR)/11_eco$(1).odb: $(TOP_DIR)/$(2).odb $(BUILD)/stamps/top_eco.hash
@@ -66,11 +66,12 @@ $(eval $(call top_eco_round,2,11_eco))
 $(eval $(call top_eco_round,3,11_eco2))
 $(eval $(call top_eco_round,4,11_eco3))
 $(eval $(call top_eco_round,5,11_eco4))
+$(eval $(call top_eco_round,6,11_eco5))
 
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
 STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco5.odb \
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco6.odb \
   $(BUILD)/stamps/top_finish.hash
 	$(call top_backend,12_finish,FLOW_CORNERS="SS TT FF")
 	@cat $(TOP_DIR)/12_finish_timing.rpt

@@ -249,28 +249,47 @@ proc move_chain_into_channel {port handle} {
 }
 
 # Hold of paths that a slice launches, with a margin of their own. The
-# top's timing reads a slice through its timing view; flat timing of the
-# fourth round's layout, with the slice netlist and its wires in all eight
-# places, put 40 such endpoints (slice report outputs into report station 3)
-# at -3.7 ps at FF where the top's own timing read +7.1 ps or more: the view
-# reads these paths about 11 ps too good. Each endpoint under MARGIN whose
-# worst hold path starts at a slice gets a delay cell in front of it, while
-# its setup slack keeps SETUP_RESERVE, for up to ROUNDS rounds. Returns the
-# number of cells added.
-proc pad_slice_launched_hold {margin cell setup_reserve {rounds 3}} {
+# top's timing reads a slice through its timing view; flat timing, with the
+# slice netlist and its wires in all eight places, reads these paths worse
+# than the view does. After the fourth round it put 40 endpoints (slice report
+# outputs into report station 3) at -3.7 ps at FF where the top's own timing
+# read +7.1 ps or more, about 11 ps too good; after the fifth it put 35
+# endpoints (slice 0 and 1 report outputs into report station 1) at up to
+# -7.2 ps at SS where the view read +12.1 ps, 19 to 20 ps too good on every
+# slice-launched endpoint of the 120 worst. MARGINS gives a margin for each
+# scene (corner). An endpoint whose worst hold path in a scene starts at a
+# slice and misses that scene's margin gets a delay cell in front of it,
+# while its setup slack keeps SETUP_RESERVE, for up to ROUNDS rounds. Returns
+# the number of cells added.
+proc slice_launched_hold_short {pin margins} {
+  foreach {scene margin} $margins {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
+    if {$path eq ""} {
+      continue
+    }
+    if {![string match u_slice* [get_full_name [get_property $path startpoint]]]} {
+      continue
+    }
+    if {[get_property $path slack] < $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pad_slice_launched_hold {margins cell setup_reserve {rounds 3}} {
+  set widest 0
+  foreach {scene margin} $margins {
+    set widest [expr {max($widest, $margin)}]
+  }
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
     set misses {}
     foreach pin [sta::endpoints] {
-      if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $margin} {
+      if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $widest} {
         continue
       }
-      set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-      if {$path eq ""} {
-        continue
-      }
-      set start [get_full_name [get_property $path startpoint]]
-      if {![string match u_slice* $start]} {
+      if {![slice_launched_hold_short $pin $margins]} {
         continue
       }
       if {[get_property $pin slack_max] < $setup_reserve} {

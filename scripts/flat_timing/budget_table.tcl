@@ -434,7 +434,7 @@ close $handle
 
 # Text
 set handle [open $out_dir/budget_table.txt w]
-puts $handle "Slice port budgets against flat timing (ps), maximum (setup at SS) then minimum (hold at FF). Inputs: arrival"
+puts $handle "Slice port budgets against flat timing (ps), maximum (setup at SS) then minimum (hold at SS and FF). Inputs: arrival"
 puts $handle "at the slice pin, outputs: required time as an output delay, both from the mean clk arrival at the instance's registers."
 foreach mode $modes {
   puts $handle "\nmode $mode"

@@ -11,7 +11,9 @@ FLAT_SLICE_SPEF ?= $(BUILD)/slice/views/urr_slice_SS.spef
 # an earlier budget_table.csv, to fill the table's before column
 FLAT_TIMING_BEFORE ?=
 
-# setup at SS, hold at FF, in both modes
+# setup and hold at SS, hold at FF, in both modes. Hold at SS is judged too,
+# since the slice's timing view reads slice-launched hold paths 19 to 20 ps
+# better at SS than flat timing does, so the top's own timing can pass them.
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_DIR)/$(session)/summary.tsv)
 FLAT_INPUTS := $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF) \
@@ -19,7 +21,7 @@ FLAT_INPUTS := $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_SPEF) $(FL
 
 # $(1) session folder, $(2) session name, $(3) bad-input case or empty
 flat_session = mkdir -p $(1) && env FLAT_MODE=$(word 1,$(subst _, ,$(2))) FLAT_CORNER=$(word 2,$(subst _, ,$(2))) \
-  FLAT_CHECKS=$(if $(filter %_FF,$(2)),hold,setup) FLAT_OUT=$(1) FLAT_CASE=$(3) \
+  FLAT_CHECKS="$(if $(filter %_FF,$(2)),hold,setup hold)" FLAT_OUT=$(1) FLAT_CASE=$(3) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_TOP_SDC=constraints/condor_urr_$(word 1,$(subst _, ,$(2))).sdc \
