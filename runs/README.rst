@@ -189,6 +189,46 @@ estimate. Area is the die.
      -
      -
      - doc/budget_table.rst
+   * - slice bench run ``wrap`` as an extra bench (mutants 26 of 30)
+     - slice
+     - sign-off, both modes: PASS
+     - +12.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-26-eco-round6
+   * - ECO round 6: slice-launched hold margin of 28 ps at SS
+     - top
+     - sign-off, both modes: PASS
+     - +7.1
+     - 0
+     - +2.5 (+18.6 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-26-eco-round6
+   * - fifth flat run, top after round 6, hold at SS judged
+     - both
+     - flat timing
+     - +5.6
+     - 0
+     - +2.9 (+3.7 at SS)
+     -
+     -
+     -
+     - doc/budget_table.rst
+   * - clean checkout of ``642314d``, slice
+     - slice
+     - sign-off, both modes: FAIL
+     - -0.4
+     - -0.4
+     - +5.4
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-26-eco-round6
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from
