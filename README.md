@@ -82,7 +82,11 @@ with its figure; the file is empty.
   commit `00b81d3` (`runs/2026-12-26-clean-make-signoff.rst`): both levels
   were built to GDS and the slice's sign-off gave the same verdict, but the
   top's sign-off was stopped by the kernel for memory beside another run, so
-  the target failed. CLEAN_STATUS
+  the target failed. A second clean checkout (`runs/2026-12-26-eco-round6.rst`)
+  built the slice of commit `642314d` to GDS; its sign-off failed on setup at
+  SS by 0.4 ps on one endpoint (`rpt_data[9]_reg/D`), where the layout of
+  record has +12.4 ps. A clean build therefore does not yet reproduce the
+  signed-off slice.
 
 The records in `runs/` give the causes and the next steps.
 
