@@ -165,6 +165,33 @@ the slice and 2.1% in the top; scan shift passes on the slice (4 chains)
 and on the top (9 chains through the slices, 11,020 cycles), and the
 four-state reset run passes in both orders.
 
+Clean checkout
+--------------
+
+A fresh clone of commit ``642314d`` (the wrap run, before round 6), with an
+empty build folder and an empty HOME, ran ``make signoff-slice THREADS=6``
+beside the runs above: the slice from synthesis to GDS and its views, then
+its whole sign-off. It took 112 minutes and gave SIGNOFF FAIL on one item:
+setup at SS -0.4 ps on one endpoint (``u_bank0.u_rpt_queue.read_ptr[1]_reg``
+to ``rpt_data[9]_reg``), where the layout of record has +12.4 ps. Every other
+check passed, the mutant draw with the wrap run among them. The earlier clean
+run of ``00b81d3`` read +0.4 ps there.
+
+The slice's ECO stage repairs setup to a margin of 5 ps and then routes every
+net again from the kept guides. On the clean build its repair read +11.4 ps
+at SS before that route and the sign-off -0.4 ps after it; the reroute moves
+setup by about 12 ps either way. A copy of that clean build ran the ECO stage
+again from the same routed database with a setup margin of 20 ps (the only
+change): +21.3 ps before the route, and its whole sign-off (``build/slice_signoff`` of that copy, both modes) gave
+SIGNOFF PASS: setup +22.7 ps at SS, hold +5.0 ps at FF, port registers
+within 37.5 ps of the mean, clock-pin slew 36.7 ps at TT, IR 0.17%, cell area
+8,093.8 um2, mutants 26 of 30. The ECO stage now repairs setup to 20 ps.
+
+The layout of record was made with the margin of 5 ps, and its slice ECO stage
+has not been run again: a ``make`` in its build folder would now rebuild the
+slice from the ECO stage and the top from its clock tree. A clean checkout
+builds the slice with 20 ps, which is the layout that passed above.
+
 Open
 ----
 

@@ -57,7 +57,11 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization [expr {100 * $slice_repair_utilization}]
+# Every net is routed again after the repair, which moves setup by about
+# 12 ps either way: a clean build repaired to +11.4 ps at SS with a margin of
+# 5 ps and signed off at -0.4 ps. With 20 ps the same database repaired to
+# +21.3 ps and signed off at +22.7 ps.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization [expr {100 * $slice_repair_utilization}]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_utilization [expr {100 * $slice_repair_utilization}]

@@ -84,9 +84,13 @@ with its figure; the file is empty.
   top's sign-off was stopped by the kernel for memory beside another run, so
   the target failed. A second clean checkout (`runs/2026-12-26-eco-round6.rst`)
   built the slice of commit `642314d` to GDS; its sign-off failed on setup at
-  SS by 0.4 ps on one endpoint (`rpt_data[9]_reg/D`), where the layout of
-  record has +12.4 ps. A clean build therefore does not yet reproduce the
-  signed-off slice.
+  SS by 0.4 ps on one endpoint (`rpt_data[9]_reg/D`), since the slice's ECO
+  stage repaired to a margin of 5 ps and its reroute moves setup by about
+  12 ps. The ECO stage now repairs to 20 ps: a copy of that clean build, run
+  again from its ECO stage, gave the slice SIGNOFF PASS (setup +22.7 ps). The
+  signed-off slice above was made with the 5 ps margin, so the committed flow
+  no longer rebuilds it bit for bit; a clean checkout gives the 20 ps layout.
+  The top of that clean checkout is recorded in the same run record.
 
 The records in `runs/` give the causes and the next steps.
 
