@@ -430,6 +430,10 @@ Verification
 A transaction-level reference model in SystemVerilog gives the expected report
 and notice streams for each rule. The top-level testbench compares the design
 with it per rule, since reports of different rules leave in no stated order.
+The slice testbench does the same at the slice's ports. Its run ``wrap`` takes
+one rule of each bank through 32,770 active sweeps, so that the active-second
+count passes bit 15 and reports WRAP once; at 9.2 million cycles it is too long
+for the gate-level repeats of the other runs and is listed apart from them.
 The protocol models in Murphi check the bank pipeline with the coalescing
 buffer, and the command crossing and the credited paths with both resets.
 
