@@ -192,6 +192,19 @@ has not been run again: a ``make`` in its build folder would now rebuild the
 slice from the ECO stage and the top from its clock tree. A clean checkout
 builds the slice with 20 ps, which is the layout that passed above.
 
+The same clean checkout then built the top on that slice (the 5 ps slice,
+at -0.4 ps), after a pull to commit ``97a175e`` that changed only the top's
+scripts, with ``make top-finish THREADS=6``: synthesis to the assembled GDS in
+3 hours 10 minutes beside the other runs, each ECO round about 20 minutes.
+Its rounds read, before each on the extracted wires, setup -71.4 / -16.0 /
++6.8 / +6.9 / -1.2 / +10.4 ps at SS and hold at FF -17.3 / -1.8 / +2.8 / +3.3
+/ +3.8 / -7.1 ps; round 5 added 399 delay cells on slice-launched paths and
+round 6 added 323. The finish report (extracted, slice views): setup +8.9 ps
+at SS; hold +19.0 / +13.7 / +8.1 ps at SS / TT / FF; port registers within
+19.4 / 24.6 / 27.9 ps of the mean at SS / TT / FF; the detailed routes of all
+six rounds ended with no violations. Its sign-off and flat timing were not
+run in this session, so it has no verdict.
+
 Open
 ----
 

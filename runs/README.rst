@@ -229,6 +229,16 @@ estimate. Area is the die.
      - 0
      - 31,739
      - 2026-12-26-eco-round6
+   * - clean checkout of ``97a175e``, top on that slice, six ECO rounds
+     - top
+     - GDS (finish report, no sign-off)
+     - +8.9
+     - 0
+     - +8.1 (+19.0 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-26-eco-round6
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

@@ -78,7 +78,7 @@ with its figure; the file is empty.
   hold at SS than flat timing does (its clock-to-output arcs are slower than
   the slice's own timing); the top's sixth ECO round allows for that with a
   hold margin of 28 ps at SS on those paths.
-- `make signoff` from a clean checkout ran once, on the second pass's
+- `make signoff` from a clean checkout ran in full once, on the second pass's
   commit `00b81d3` (`runs/2026-12-26-clean-make-signoff.rst`): both levels
   were built to GDS and the slice's sign-off gave the same verdict, but the
   top's sign-off was stopped by the kernel for memory beside another run, so
@@ -90,7 +90,11 @@ with its figure; the file is empty.
   again from its ECO stage, gave the slice SIGNOFF PASS (setup +22.7 ps). The
   signed-off slice above was made with the 5 ps margin, so the committed flow
   no longer rebuilds it bit for bit; a clean checkout gives the 20 ps layout.
-  The top of that clean checkout is recorded in the same run record.
+  The same clean checkout built the top to GDS on its slice with all six ECO
+  rounds: its finish report reads setup +8.9 ps at SS, hold +8.1 ps at FF and
+  port registers within 27.9 ps of the mean; its sign-off was not run, so a
+  complete `make signoff` from a clean checkout with the current flow has
+  not run end to end.
 
 The records in `runs/` give the causes and the next steps.
 
