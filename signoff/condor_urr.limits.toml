@@ -99,3 +99,9 @@ min = 1000
 [[goal]]
 figure = "bench_notice_latency_cycles"      # event in to quota-hold notice out, no contention
 max = 12
+
+# Outline at RTL freeze: four columns of slices with 12 um channels, two rows
+# about the spine and the keep-out's lift, 970.2 x 375.9 um die
+[[goal]]
+figure = "die_area_um2"
+max = 366000

@@ -27,3 +27,9 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_hot_events_per_kcycle"   # one event per cycle on a single hot rule
 min = 1000
+
+# Outline at RTL freeze: 53% utilization of the synthesized cells and SRAMs
+# (16,749 um2 / 0.53 = 31,602 um2 of core), 230.04 x 137.97 um die
+[[goal]]
+figure = "die_area_um2"
+max = 32000
