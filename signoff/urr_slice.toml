@@ -34,25 +34,141 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
 
-# Slice port budgets, derived in the specification (section Slice port budgets).
-# The specific entries come first, since the first entry that matches binds.
+# Slice port budgets by interface, derived in the specification (section Slice
+# port budgets). The specific entries come first, since the first entry that
+# matches binds.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.02, 3.0]
+input_ns = [0.075, 3.33]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.075, 0.785]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
+output_ns = [-0.090, 0.575]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "eva_*"
+input_ns = [0.020, 0.750]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "evb_*"
+input_ns = [0.020, 0.750]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ev_credit"
+output_ns = [-0.070, 0.665]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "qh_credit"
+input_ns = [0.070, 0.655]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "qh_valid"
+output_ns = [-0.010, 0.800]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "qh_data*"
+output_ns = [-0.090, 0.715]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lko_credit"
+input_ns = [0.025, 0.490]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lki_valid"
+input_ns = [0.025, 0.490]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lki_data*"
+input_ns = [0.025, 0.490]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lko_valid"
+output_ns = [-0.080, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lko_data*"
+output_ns = [-0.080, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lki_credit"
+output_ns = [-0.080, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lw_*"
+input_ns = [0.065, 0.600]
+output_ns = [-0.020, 0.705]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ready"
+output_ns = [-0.020, 0.705]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_credit"
+input_ns = [0.035, 0.230]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rpt_*"
+output_ns = [-0.125, 0.415]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tick"
+input_ns = [0.100, 0.690]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.100, 0.690]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
