@@ -784,143 +784,188 @@ every timing figure so far uses ideal clocks, and the slice's reports show the
 Slice port budgets
 ------------------
 
-Every slice port is registered beside its pin, and the clock plan puts the top's
-flop at the other end of each boundary path at the same mean arrival as the
-slice's registers (see Clocking). A path across the boundary therefore has one
-clock period less the setup uncertainty, 1,000 - 30 = 970 ps, from flop to flop.
-We split it between the top's side (outside) and the slice's side (inside), and
-both sides count from the mean clock arrival.
+Every slice port is registered beside its pin, and the top's flop at the other
+end of each boundary path shares the mean clock arrival of the slice's
+registers (see Clocking). A path across the boundary therefore has one clock
+period less the setup uncertainty, 1,000 - 30 = 970 ps, from flop to flop. We
+split it between the top's side (outside) and the slice's side (inside), and
+both sides count from the mean clock arrival at the slice's registers. The
+budget is the outside part: the maximum input or output delay for setup, and
+the minimum for hold. One constraint set serves all eight places, so each budget
+covers the worst of them.
 
-For an input the top gets 750 ps for its flop's clock-to-output, the bus driver
-and up to about 0.9 mm of buffered spine wire, and the slice keeps 220 ps for
-the pin wire, its input buffer and the setup of its input flop. For an output
-the slice gets 270 ps for the output flop's clock-to-output, its output buffer
-and the wire to the pin, and the top keeps 700 ps. The output side gets more
-inside because a flop's clock-to-output is longer than its setup. In the top's
-placed paths (``make top-repair``) the scan flop takes 64 to 105 ps from clock
-to output at SS and needs 24 ps of setup. For hold the minimum input delay is 20
-ps, taken as the shortest clock-to-output of the top's flop at FF, and the
-minimum output delay is 0.
+The first budgets were estimates (750 ps outside for inputs, 700 ps for outputs,
+20 ps and 0 ps for hold). They were revised once, from flat timing of the
+assembled subsystem (Slice port budget table, fifth run). The fifth run is the
+first on layouts that both signed off: the first four timed a top whose clock
+tree was still being repaired and whose hold at SS was not judged. Each revised
+budget is the worst flat figure of its ports over the eight places, plus a
+guard band of 17 ps for later route and ECO movement, rounded outward to 5 ps.
+The guard is the 5 ps that a top reroute moves hold and the 12 ps that the
+slice's ECO reroute moves setup, both measured on the second back-end pass.
 
-One budget serves all eight places because it is set by the longest wire of any
-place. In the placed top (``make top-repair``) the longest boundary wires run
-from the distributor at the west end to the event pins of slices 3 and 7, 0.80
-mm as a Manhattan distance between cell centres, which the 0.9 mm of the input
-budget covers. Slices 2 and 6 have shorter wires (at most 0.51 and 0.55 mm), but
-they run through the 40 um pinch with the traffic that crosses it. The longest
-wires of the mirrored north row are within 0.04 mm of those of the south row in
-the same column, because the mirror keeps the pin order.
-
-The flat timing run over both levels, which checks these budgets in all eight
-places, has not been run yet. The budgets will be revised once, from its first
-results.
-
-.. list-table:: Slice port budgets, functional mode (ps)
+.. list-table:: Slice port budgets, both modes (ps)
    :header-rows: 1
 
-   * - ports
+   * - interface
+     - ports
      - direction
-     - outside, max
-     - inside
-     - outside, min
-     - longest wire (um)
-   * - ``eva_*``, ``evb_*``
+     - worst flat setup
+     - max delay
+     - worst flat hold
+     - min delay
+   * - events
+     - ``eva_*``, ``evb_*``
      - in
+     - 732.7
      - 750
-     - 220
+     - 37.7
      - 20
-     - 799
-   * - ``ev_credit``
+   * - events
+     - ``ev_credit``
      - out
-     - 700
-     - 270
-     - 0
-     - 791
-   * - ``qh_valid``, ``qh_data``
+     - 644.7
+     - 665
+     - -52.4
+     - -70
+   * - notices
+     - ``qh_credit``
+     - in
+     - 634.8
+     - 655
+     - 88.9
+     - 70
+   * - notices
+     - ``qh_valid``
      - out
-     - 700
-     - 270
-     - 0
-     - 694
-   * - ``qh_credit``
-     - in
-     - 750
-     - 220
-     - 20
-     - 693
-   * - ``rst_n``, ``tick``
-     - in
-     - 750
-     - 220
-     - 20
-     - 460
-   * - ``lko_valid``, ``lko_data``
+     - 782.0
+     - 800
+     - 8.4
+     - -10
+   * - notices
+     - ``qh_data``
      - out
-     - 700
-     - 270
-     - 0
-     - 446
-   * - ``lko_credit``
+     - 694.0
+     - 715
+     - -70.9
+     - -90
+   * - linked commands
+     - ``lko_credit``, ``lki_valid``, ``lki_data``
      - in
-     - 750
-     - 220
-     - 20
-     - 443
-   * - ``lki_valid``, ``lki_data``
-     - in
-     - 750
-     - 220
-     - 20
-     - 446
-   * - ``lki_credit``
+     - 469.2
+     - 490
+     - 45.9
+     - 25
+   * - linked commands
+     - ``lko_valid``, ``lko_data``, ``lki_credit``
      - out
-     - 700
-     - 270
-     - 0
-     - 396
-   * - ``lw_valid``, ``lw_data``
+     - 594.6
+     - 615
+     - -60.8
+     - -80
+   * - limit write
+     - ``lw_valid``, ``lw_data``
      - in
-     - 750
-     - 220
-     - 20
-     - 508
-   * - ``lw_done``, ``ready``
+     - 581.1
+     - 600
+     - 85.4
+     - 65
+   * - limit write
+     - ``lw_done``, ``ready``
      - out
-     - 700
-     - 270
-     - 0
-     - 471
-   * - ``rpt_valid``, ``rpt_last``, ``rpt_data``
-     - out
-     - 700
-     - 270
-     - 0
-     - 98
-   * - ``rpt_credit``
+     - 685.3
+     - 705
+     - 0.2
+     - -20
+   * - reports
+     - ``rpt_credit``
      - in
-     - 750
-     - 220
-     - 20
-     - 145
-   * - ``scan_in``
-     - in
-     - 750
-     - 220
-     - 20
-     -
-   * - ``scan_out``
+     - 211.1
+     - 230
+     - 56.7
+     - 35
+   * - reports
+     - ``rpt_valid``, ``rpt_last``, ``rpt_data``
      - out
-     - 700
-     - 270
-     - 0
-     - 495
+     - 397.1
+     - 415
+     - -104.0
+     - -125
+   * - time base and reset
+     - ``tick``, ``rst_n``
+     - in
+     - 671.8
+     - 690
+     - 119.1
+     - 100
+   * - scan, functional mode
+     - ``scan_in``
+     - in
+     - 766.1
+     - 785
+     - 94.4
+     - 75
+   * - scan, shift mode
+     - ``scan_in``
+     - in
+     - 3,309.2
+     - 3,330
+     - 92.9
+     - 75
+   * - scan
+     - ``scan_out``
+     - out
+     - 555.6
+     - 575
+     - -72.3
+     - -90
 
-The longest wire is the Manhattan distance from the slice pin to the first top
-cell past any buffers, the worst over the eight places. In shift mode the scan
-ports get 3,000 ps outside each way, which leaves 6,970 ps inside at 10 ns, and
-the other ports keep their functional budgets. ``scan_en`` has a delay of 0 both
-ways, since it changes only between shift and capture and sign-off holds it
-constant.
+A setup figure is the latest arrival at an input pin, or for an output the delay
+from the pin to the top's capture that the output delay stands for. A hold
+figure is the earliest arrival at an input pin, or for an output the least
+delay the slice must add after the mean early clock arrival. Both are defined
+in the Slice port budget table. ``scan_en`` keeps a delay of 0 both ways, since
+it changes only between shift and capture and sign-off holds it constant.
+
+Hold on outputs
+~~~~~~~~~~~~~~~
+
+Six output groups need their outputs held past the edge, at up to 104 ps at SS
+and 53 ps at FF. Take ``u_slice5``'s ``rpt_data[93]`` at SS, captured by a body
+register of report station 1. The two clock paths share only the top's root
+buffers, 85 ps of the 627 ps that reach the slice's register. Beyond that point
+the capture path is 25 ps late of its nominal delay and the slice's mean
+register arrival is 33 ps early of its own, so on-chip variation costs 58 ps.
+The capture register is also 44 ps later in nominal terms than ``u_slice5``'s
+mean, which is the earliest of the eight slices, and it needs 3 ps of hold time.
+The wire past the pin gives 1 ps back, so the slice must hold the output 104 ps
+after its mean early arrival.
+
+The unshared part is mostly the slice's own tree (about 300 ps at SS) and the
+top's branch to the slice columns, so sharing more of the path would mean
+giving up the hardened slice's own tree. We therefore fix the rows at the slice:
+its minimum output delays are negative, and the slice closes them with its own
+delay cells between the port register and the port buffer. The flow times a
+single constraint set at every corner, so one value serves SS, TT and FF, and
+SS binds. At FF the slice then holds these outputs longer than the top needs
+(the fifth run's figures at FF alone are -23 to -53 ps), which costs delay cells
+but leaves setup inside each budget.
+
+Special rows
+~~~~~~~~~~~~
+
+``qh_valid`` crosses about 780 ps of spine from column 3 to the west notice
+collector. Its port register sits beside the pin and reaches it 132 ps after
+the mean late arrival at SS, so an outside budget of 800 ps, which leaves 170
+ps inside, is met at the slice. A repeater flop on the spine would also serve
+within the notice latency limit of 12 cycles, but it changes the top's RTL and
+the notice latency of 10 cycles, so we give the budget instead.
+
+``scan_in`` is timed in both modes. With ``scan_en`` at 0 the scan flops ignore
+their scan input, but the kit's Liberty times the scan input either way, and
+the top times its own ``scan_in`` ports in functional mode too, so both levels
+time the same paths. In shift mode the top's 3.0 ns outside delay and the spine
+wire (309 ps) give the budget of 3,330 ps, which leaves 6,640 ps inside at 10 ns.
 
 Power
 -----
