@@ -440,10 +440,14 @@ buffer, and the command crossing and the credited paths with both resets.
 Size
 ----
 
-The figures below come from synthesis at the slow corner (``make slice-synth``
-and ``make top-synth``) and count every cell, clock gates and SRAMs included.
-The flops per unit were counted from the register names in the slice netlist of
-the same run.
+The first synthesis put the slice at 1.8 times its estimate and the top at 1.2
+times, so the plan was corrected to about 39,000 cells per slice, 17,300 for
+the top and 329,000 for the subsystem, with 64 SRAMs. The estimates of the
+requirements (22,000, 14,000 and 190,000) and the ceilings of the sign-off
+limits (twice the estimate) are kept beside them below. Cells are counted at
+synthesis at the slow corner (``make slice-synth``, ``make top-synth``), clock
+gates and SRAMs included. The sign-off command's size check counts the same
+netlists without the SRAMs, so it reads 38,941 for the slice.
 
 .. list-table:: Cells at synthesis
    :header-rows: 1
@@ -453,6 +457,7 @@ the same run.
      - flops
      - clock gates
      - SRAMs
+     - corrected plan
      - estimate
      - ceiling
    * - ``urr_slice``
@@ -460,6 +465,7 @@ the same run.
      - 9,747
      - 58
      - 8
+     - 39,000
      - 22,000
      - 44,000
    * - ``condor_urr`` without the slices
@@ -467,6 +473,7 @@ the same run.
      - 6,390
      - 106
      - 0
+     - 17,300
      - 14,000
      - 28,000
    * - subsystem (eight slices and the top)
@@ -474,15 +481,17 @@ the same run.
      - 84,366
      - 570
      - 64
+     - 329,000
      - 190,000
      -
 
-The slice is 1.8 times its estimate, and most of that follows from its flops.
-They are a quarter of its cells, and the only flop cell that the mapper uses
-(``DFFHQNx1``) has just an inverted output, so 3,508 of the 4,074 inverters sit
-directly on a flop output. The arithmetic, among it the adders of stage A and
-the window tests of stage C, maps to 3,076 XOR and XNOR cells and 1,272 majority
-cells, and the delay-driven mapping inserts 2,363 buffers.
+Most of the slice's excess follows from its flops. They are a quarter of its
+cells, and the only flop cell that the mapper uses (``DFFHQNx1``) has just an
+inverted output, so 3,508 of the 4,074 inverters sit directly on a flop
+output. The arithmetic, among it the adders of stage A and the window tests of
+stage C, maps to 3,076 XOR and XNOR cells and 1,272 majority cells, and the
+delay-driven mapping inserts 2,363 buffers. The flops per unit were counted
+from the register names in the slice netlist of the same run.
 
 .. list-table:: Slice flops by unit
    :header-rows: 1
@@ -533,11 +542,70 @@ value in the accepted range of 4 to 16 nearest to 22,000 cells. A depth of 8
 would add at least 2,208 flops (four more 138-bit entries in each bank) with
 their tag compares and a wider entry select.
 
-The top is 24% over its estimate. Its report collector holds 4,536 of its 6,390
-flops (751 in the column 0 station, 1,130 or 1,131 in each of the others and 394
-in the output stage), since each station buffers two whole reports per slice.
-The subsystem comes to 328,918 cells with 64 SRAMs, 1.7 times the 190,000
-stated. Every level stays under its ceiling in the sign-off limits.
+The top's report collector holds 4,536 of its 6,390 flops (751 in the column 0
+station, 1,130 or 1,131 in each of the others and 394 in the output stage),
+since each station buffers two whole reports per slice.
+
+The back end adds cells to both levels. Counted in the final netlists of the
+layouts of record (the slice of the second back-end pass, the top after ECO
+round 6), without taps, SRAMs and slices, the slice has 53,206 cells and the
+top 30,109, as the placement check of each level's sign-off run also reads.
+Hold cells make up half of the growth. Every scan link is a flop output straight
+into the next flop's scan input, with little hold slack at FF, so most links
+take a delay cell.
+
+.. list-table:: Cells from synthesis to the final layout
+   :header-rows: 1
+
+   * - cells
+     - slice, synthesis
+     - slice, final
+     - top, synthesis
+     - top, final
+   * - logic and inverters
+     - 26,772
+     - 27,354
+     - 9,703
+     - 10,216
+   * - flops
+     - 9,747
+     - 9,747
+     - 6,390
+     - 6,390
+   * - clock gates
+     - 58
+     - 58
+     - 106
+     - 106
+   * - buffers, ties
+     - 2,364
+     - 7,054
+     - 1,127
+     - 5,765
+   * - hold delay cells
+     - 0
+     - 7,261
+     - 0
+     - 5,837
+   * - clock tree buffers
+     - 0
+     - 1,732
+     - 0
+     - 1,795
+   * - total without taps
+     - 38,941
+     - 53,206
+     - 17,326
+     - 30,109
+   * - taps and end caps
+     - 0
+     - 3,796
+     - 0
+     - 17,777
+
+The subsystem as built therefore has 8 x 53,206 + 30,109 = 455,757 cells
+besides its 48,145 taps and 64 SRAMs. Every level stays under its ceiling in
+the sign-off limits, which counts synthesized cells.
 
 Floorplan
 ---------
@@ -576,9 +644,11 @@ SRAMs, so the core needs 16,749 / 0.53 = 31,602 um2. At the width of 230.04 um
 (230 um on the 0.054 um site grid) that is 137.4 um, rounded up to 509 rows of
 0.27 um, or 137.43 um. One free row at the north and south edges, where the
 outer rails meet the straps, makes the die 137.97 um tall. The floorplan reports
-53.7% with LEF areas. After placement the slice is at 57.3%, with scan flops,
-3,796 taps and end caps and 299 port buffers added (floorplan check of ``make
-slice-ci``), inside the 5-point tolerance of the flow settings.
+53.7% with LEF areas. Placement brings it to 57.3%, with scan flops, 3,796 taps
+and end caps and 299 port buffers (floorplan check of ``make slice-ci``), inside
+the 5-point tolerance of the flow settings. The clock tree, the hold cells and
+the repairs after it take the final layout to 61.5% (slice sign-off,
+runs/2026-12-26-eco-round6.rst), which the sign-off limits do not bound.
 
 .. list-table:: Slice as built
    :header-rows: 1
@@ -586,7 +656,7 @@ slice-ci``), inside the 5-point tolerance of the flow settings.
    * - item
      - value
    * - die
-     - 230.04 x 137.97 um
+     - 230.04 x 137.97 um (31,738.6 um2)
    * - core
      - y = 0.27 to 137.70 um, 509 rows
    * - SRAM row
@@ -597,31 +667,39 @@ slice-ci``), inside the 5-point tolerance of the flow settings.
      - y = 84.29 to 137.70 um
    * - pins
      - 308 on the north edge, M3 and M5
+   * - supply pins
+     - M6 straps across the full width, 0.288 um wide, a VDD and VSS pair
+       every 5.4 um
    * - utilization
-     - 53.7% at floorplan, 57.3% placed
+     - 53.7% at floorplan, 57.3% placed, 61.5% final
    * - routing layers
      - M2 to M6, clock M4 to M6
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top die is 970.2 x 375.9 um (``make top-floorplan``). Slice *i* stands in
-column *i* mod 4 from the west, 0 to 3 in the south row at R0 and 4 to 7 in the
-north row at MX. The mirror turns the north row's pin edge toward the spine and
-keeps its pins in west-to-east order, so every slice presents the same pin
-sequence to the spine. Columns are 242.04 um apart for 12 um channels, but the
-slices snap to the 0.054 um site grid, which leaves channels of 12.02, 12.02 and
-11.88 um. The first two are 0.02 um over the 12 um limit, and the floorplan
-script has yet to correct this.
+The top die is 969.9 x 375.9 um, 364,585 um2 (``make top-floorplan``). Slice *i*
+stands in column *i* mod 4 from the west, 0 to 3 in the south row at R0 and 4 to
+7 in the north row at MX. The mirror turns the north row's pin edge toward the
+spine and keeps its pins in west-to-east order, so every slice presents the
+same pin sequence to the spine. The floorplan script draws the channels at 11.9
+um, because the slices snap to the 0.054 um site grid: drawn at 12 um, two
+channels came out at 12.02 um. All three channels are 11.88 um in the final
+layout.
 
-The keep-out is a 45 x 45 um square on the south edge at x = 583.6 to 628.6 um,
+The die follows from the slice. Its width is 7 + 4 x 230.04 + 3 x 11.9 + 7 =
+969.86 um, rounded to 969.9 um, and its height 5 + 137.97 + 90 + 137.97 + 5 =
+375.94 um, rounded to 375.9 um. The margins of 7 and 5 um hold the pins and
+taps along the die edge.
+
+The keep-out is a 45 x 45 um square on the south edge at x = 583.4 to 628.4 um,
 centred under column 2 and 121 um east of the die centre. It is a placement
 blockage with routing obstructions on M1 to M7, and the rows are cut around it.
 Slice 2 stands 50 um higher than its row (y = 55 um), 10 um clear of the
 keep-out, which leaves the area south of slice 2 free for the clock root and
-repeaters.
+repeaters. The top's rows stop 2 um short of every slice.
 
-.. list-table:: Slice places
+.. list-table:: Slice places in the final layout
    :header-rows: 1
 
    * - instance
@@ -631,32 +709,32 @@ repeaters.
    * - ``u_slice0``, ``u_slice4``
      - 0, south and north
      - R0, MX
-     - (7.06, 5.00), (7.06, 232.97)
+     - (7.056, 5.000), (7.056, 232.970)
    * - ``u_slice1``, ``u_slice5``
      - 1, south and north
      - R0, MX
-     - (249.12, 5.00), (249.12, 232.97)
+     - (248.976, 5.000), (248.976, 232.970)
    * - ``u_slice2``, ``u_slice6``
      - 2, south raised by 50 um, and north
      - R0, MX
-     - (491.18, 55.00), (491.18, 232.97)
+     - (490.896, 55.000), (490.896, 232.970)
    * - ``u_slice3``, ``u_slice7``
      - 3, south and north
      - R0, MX
-     - (733.10, 5.00), (733.10, 232.97)
+     - (732.816, 5.000), (732.816, 232.970)
 
-The spine between the rows is 90 um tall, and slice 2 narrows it. As an example,
-the die height is 5 + 137.97 + 90 + 137.97 + 5 = 375.94 um, rounded to 375.9 um.
-The south row reaches y = 142.97 um, so the spine runs to 232.97 um, where the
-north row starts. Slice 2, raised by 50 um, ends at 192.97 um and leaves 232.97
-- 192.97 = 40.0 um between itself and slice 6. Top wires that cross column 2
-pass this pinch or the narrow strip south of slice 2, because the slices block
-M1 to M6, and the global route puts nothing on M7. The global route of the
-placed top (``make top-congestion``) finds 384 nets through the pinch, against
-about 600 in the design review (R10), with no overflow on any layer of the top
-(5.5% of all routing resources used).
+The spine between the rows is 90 um tall, and slice 2 narrows it. The south
+row reaches y = 142.97 um, so the spine runs to 232.97 um, where the north row
+starts. Slice 2, raised by 50 um, ends at 192.97 um and leaves 232.97 - 192.97
+= 40.0 um between itself and slice 6. Top wires that cross column 2 pass this
+pinch or the narrow strip south of slice 2, because the slices block M1 to M6.
+The global route of the placed top (``make top-congestion``, with the channels
+at 11.88 um) finds 391 nets through the pinch, against about 600 in the design
+review (R10), with no overflow on any layer of the top (5.5% of all routing
+resources used) and nothing on M7. The detailed route of the final layout puts
+16,022 um of wire on M7, over the slices (top sign-off after ECO round 6).
 
-.. list-table:: Global-route use of the pinch
+.. list-table:: Global-route use of the pinch (``make top-congestion``)
    :header-rows: 1
 
    * - layer
@@ -664,17 +742,17 @@ about 600 in the design review (R10), with no overflow on any layer of the top
      - tracks
      - used
    * - M2
-     - 228
+     - 250
      - 1,037
-     - 22.0%
+     - 24.1%
    * - M4
-     - 145
+     - 126
      - 834
-     - 17.4%
+     - 15.1%
    * - M6
-     - 11
+     - 18
      - 625
-     - 1.8%
+     - 2.9%
 
 The top's units lie along the spine (cell centres from ``make top-place``). The
 distributor sits at the west end beside the event pins (x = 25 um). The notice
@@ -687,7 +765,7 @@ Each column's report station lies under its column (x = 228, 438, 662 and 835
 um), so the column 2 station stands inside the pinch, and the report output sits
 at the east end (x = 932 um).
 
-.. list-table:: Top pins
+.. list-table:: Top pins in the final layout
    :header-rows: 1
 
    * - edge
@@ -695,91 +773,184 @@ at the east end (x = 932 um).
      - place
    * - west
      - ``ev0_*``, ``ev1_*``, ``qh_*``
-     - spine, y = 144 to 232 um
+     - spine, y = 182.7 to 231.9 um, M4
    * - east
      - ``rpt_*``
-     - spine, y = 144 to 232 um
+     - spine, y = 182.5 to 194.9 um, M4
    * - north
      - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[0]``,
        ``scan_out[4]``
-     - channel between columns 0 and 1
+     - channel between columns 0 and 1, x = 238.0 to 247.9 um, M5
    * - north
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``tb_tick``,
        ``scan_in[8]``, ``scan_out[8]``, ``scan_out[1]``, ``scan_out[5]``
-     - channel between columns 1 and 2
+     - channel between columns 1 and 2, x = 481.4 to 489.9 um, M5
    * - north
      - ``scan_out[2]``, ``scan_out[3]``, ``scan_out[6]``, ``scan_out[7]``
-     - channel between columns 2 and 3
+     - channel between columns 2 and 3, x = 731.5 to 731.8 um, M5
    * - south
      - ``clk``
-     - x = 578.6 um, 5 um west of the keep-out
+     - x = 578.4 um, 5 um west of the keep-out, M5
 
 Clocking
 --------
 
-``clk`` enters on the south edge 5 um west of the keep-out. The tree behind it
-is planned as follows and not built yet. Its root buffer will stand in the free
-area south of slice 2, and one trunk will rise from there to the centre of the
-spine, either up the channel between columns 1 and 2, whose centre line is
-within 0.1 um of the die's, or over slice 2 on M7. From the centre a balanced
-trunk will run along the spine to the eight slice clock pins and to the leaf
-trees of the top's registers. The slice clock pin is 77.8 um from the slice's
-west edge, so the branches differ widely in length. For example, slice 0's pin
-is 445 um from the spine centre (485, 188 um) and slice 2's only 89 um
-(Manhattan distances), so the short branches must carry the delay that matches
-them to the long ones.
+The registers of both levels are clocked at one mean arrival, so that a path
+across the slice boundary runs from flop to flop in one period and one set of
+slice port budgets holds in all eight places. The top therefore feeds each
+slice clock pin earlier than its own registers, by the slice's insertion delay
+(design review, R9), and builds both trees from the same buffers (BUFx4, BUFx8
+and BUFx12 of the flops' LVT flavour) so that the two track over the corners.
 
-The slice pins are to be fed earlier than the top's registers by the slice's own
-insertion delay, so that the registers of both levels see the same mean arrival
-at every corner (design review, R9). The top's leaf trees are to use the same
-buffers as the slice's tree so that the two track over the corners. With an
-estimate of about 250 ps for the slice tree at SS (design review, R9) and 150 ps
-at the slice pin, the registers of both levels would be clocked at about 400 ps.
-Inside the slice, each SRAM's clock pin is to be balanced with the flops that
-read its output, the stage R capture flops beside it in the channel.
+Top tree
+~~~~~~~~
+
+``clk`` enters on the south edge at x = 578.4 um, 5 um west of the keep-out. A
+BUFx12 root stands on the first row beside the pin, in the free area south of
+slice 2, and the trunk rises from it up the channel between columns 1 and 2 to
+(485.1, 133.2) um, just south of the spine. There it splits into the slice
+branch and the top's own trees.
+
+The slice branch is an H-tree of ten buffers. Its root at the end of the trunk
+drives a leg to the spine's centre line midway between columns 0 and 3, each
+half runs through two buffers to the middle of its two columns, and one buffer
+per column drives the south and the north slice pin of that column. The legs
+are equal by construction, except that slice 2's pin stands 50 um nearer the
+centre line than the others.
+
+The top's own trees come from the tree builder, with register clusters of up to
+20 sinks within 40 um and clock gates grouped by up to 16 within 60 um. The tree
+stage then corrects what the builder leaves:
+
+- A register more than 40 um from its leaf moves to a nearer leaf of the same
+  tree (37 registers) or gets a leaf buffer of its own (23).
+- Each group, a clock gate with its tree or a leaf buffer that drives only
+  registers, gets a chain of BUFx4 pads ahead of it until every group lies
+  within half a pad of the latest one (124 groups, 675 pads).
+- Three BUFx12 ahead of the top's trees set the top's registers later than the
+  slice pins by the slice's insertion delay at SS. The balance read -5.5 ps at
+  the tree stage, on estimated wires.
+
+The tree is then marked do not touch, because timing repair swapped tree
+buffers to SLVT and took 46 ps off the top's registers. Each ECO round counts
+the group pads again on the extracted wires against the mean arrival of the
+top's registers, and the third moved 17 registers that shared a tree net with
+another branch onto a leaf of their own (runs/2026-12-26-top-eco-rounds.rst).
+The final netlist of the top after ECO round 6 holds 1,795 clock buffers for
+both clocks, among them 645 group pads from the tree stage and 76 from the ECO
+rounds.
+
+``reg_clk`` enters on the north edge at x = 485.2 um, in the channel between
+columns 1 and 2, and drives a tree of 21 buffers to the 317 flops of the
+register port and the register side of the command crossing (scan chain 8).
+It is not balanced with ``clk``, because the two clocks are asynchronous and
+every crossing has a bound of one ``clk`` period (1,000 ps) with clock latency
+ignored.
+
+Slice tree
+~~~~~~~~~~
+
+The slice's tree comes from the tree builder with the same buffers, a BUFx12
+root at the clock pin (x = 77.8 um on the north edge) and sink clustering. Its
+58 clock gates sit behind the ``urr_icg`` wrapper with the test enable on
+``scan_en``. The SRAM clock pins are taken off while the tree is built, since
+the builder gave the macros a tree of their own that clocked them well before
+the flops that read them. Afterwards each SRAM gets a BUFx4 of its own in the
+channel, 1 um from its clock pin, fed from the ungated tree net whose arrival
+comes closest to the mean arrival of the stage R flops that capture its read
+data. Two rounds correct the choice by the measured error, and every SRAM ended
+within 15 ps of its target at SS on estimated wires
+(runs/2026-12-25-slice-backend-first-pass.rst). The final slice netlist holds
+1,732 clock buffers, 306 of them dummy loads that the builder adds for balance.
+The tree is routed on M4 to M6.
+
+Arrivals as built
+~~~~~~~~~~~~~~~~~
+
+The table gives mean rise arrivals from the top's ``clk`` pin, or from the
+slice pin for the slice's own figures. The top's figures come from the finish
+report of the top after ECO round 6, which times the top with the slice views
+on extracted wires (runs/2026-12-26-eco-round6.rst). The slice's insertion delay
+is the middle of the minimum and maximum clock tree path in the slice's timing
+view of each corner, which is the figure the top balances against. The slice's
+sign-off measures the mean over its registers instead, which is 8 to 27 ps
+longer.
+
+.. list-table:: Clock arrivals, ``clk`` (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - slice insertion delay, timing view
+     - 311.8
+     - 232.3
+     - 187.1
+     - slice views of the second pass
+   * - slice registers from the slice pin, mean
+     - 338.7
+     - 246.3
+     - 195.0
+     - slice sign-off (shift mode, no pin latency)
+   * - slice pins in the top, mean
+     - 377.4
+     - 298.3
+     - 253.8
+     - top finish, ECO round 6
+   * - slice pins in the top, earliest to latest
+     - 358.0 to 399.4
+     - 282.7 to 315.1
+     - 240.6 to 267.1
+     - top finish, ECO round 6
+   * - slice registers in the top (pins plus view insertion)
+     - 689.2
+     - 530.6
+     - 440.9
+     - top finish, ECO round 6
+   * - top registers, mean
+     - 700.4
+     - 534.1
+     - 439.4
+     - top finish, ECO round 6
+   * - top registers less slice registers
+     - 11.2
+     - 3.5
+     - -1.6
+     - top finish, ECO round 6
+   * - slice pin latency in the slice constraint set
+     - 150
+     - 110
+     - 90
+     - constraints/urr_slice_func.sdc
+
+Flat timing times both trees together, each slice through its own netlist and
+wires (fifth flat run, doc/budget_table.rst). There the slice registers' late
+arrival at SS averages 739.1 ps over the eight instances against 745.7 ps for
+the top's registers, and 470.6 against 466.8 ps at FF. The instances spread
+from 720.6 ps (``u_slice5``) to 759.3 ps (``u_slice6``) at SS, following the
+arrivals at their pins (362.3 to 402.0 ps). The column 2 pair is clocked
+latest, and its column buffer is the only BUFx12 of the four in the final
+netlist (the others are BUFx16f).
 
 The slice constraint set gives ``clk`` a source latency at the slice pin of 150
-ps at SS, 110 ps at TT and 90 ps at FF, which stands for the top's trunk alone.
-These values are placeholders until the top's tree is built and its delay to
-each slice pin is measured. The port delays and the slice's registers are timed
-from the same clock, so the placeholders shift both ends of a port path alike
-and move no budget.
+ps at SS, 110 ps at TT and 90 ps at FF in functional mode, and none in shift
+mode. These values were set before the top's tree was built and lie well below
+the measured arrivals at the pins. The port delays and the slice's registers
+are timed from the same clock, and every port delay counts from the mean
+register arrival, so the latency shifts both ends of a port path alike and moves
+no budget.
 
-``reg_clk`` enters on the north edge in the channel between columns 1 and 2. It
-clocks the 317 flops of the register port and the register side of the command
-crossing (scan chain 8), and the register port lies in the spine near the foot
-of that channel. Its tree will be small and local, and it is not balanced with
-``clk``, because the two clocks are asynchronous and every crossing has a bound
-of one ``clk`` period (1,000 ps) with clock latency ignored.
+Clock-pin slew at TT is at most 36.1 ps on the slice's registers (slice
+sign-off) and 37.8 ps on the top's (top sign-off after ECO round 6), against
+60 ps. The slice clock pins themselves see up to 71.2 ps at TT and 77.5 ps at
+SS (``u_slice1/clk``, top finish report).
 
 In scan shift mode (``scan_en`` = 1) both clocks run at 10 ns through the same
 trees, under each level's shift constraints. The top's chains 0 to 7 are on
 ``clk`` and chain 8 on ``reg_clk``, so no chain crosses between the clocks.
-
-No clock tree is built yet. Neither level's flow has a clock tree stage, so
-every timing figure so far uses ideal clocks, and the slice's reports show the
-150 ps pin latency as an ideal network delay.
-
-.. list-table:: Clock structure
-   :header-rows: 1
-
-   * - item
-     - state
-   * - ``clk`` pin of the top
-     - placed, south edge at x = 578.6 um (``make top-floorplan``)
-   * - ``reg_clk`` pin of the top
-     - placed, north edge in the channel between columns 1 and 2
-   * - ``clk`` pin of the slice
-     - placed, north edge at x = 77.8 um on M3 (``make slice-floorplan``)
-   * - latency at the slice pin
-     - placeholders in the slice constraint set (150, 110 and 90 ps)
-   * - root buffer, trunk to the spine centre, spine trunk
-     - planned
-   * - top leaf trees and ``reg_clk`` tree
-     - planned
-   * - slice tree with SRAM clock pins balanced
-     - planned
 
 Slice port budgets
 ------------------
