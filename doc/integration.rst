@@ -1,0 +1,776 @@
+Condor-URR integration notes
+============================
+
+Condor-URR is handed over as one hardened block, ``condor_urr``, which holds
+eight placed copies of the rule slice ``urr_slice`` and the shared top logic
+along the spine between them. A chip normally places the whole subsystem, and
+the first part of these notes is written for that case. The second part is for
+placing the slice alone in another design. The ports, their protocols and the
+registers are given in the Condor-URR interface document, and the function
+behind them in the Condor-URR specification.
+
+Every figure below names the run that made it, and the runs are listed with
+their records at the end. The slice port budgets, the clock latency in the
+slice constraint set and the slice timing view are being revised, and both
+levels will be rebuilt on them. Each table names in its title the run it comes
+from, so that a table can be replaced as a whole after the rebuild.
+
+Subsystem
+---------
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Subsystem outline (top sign-off after ECO round 6)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 969.9 x 375.9 um, 364,585 um2
+   * - slices
+     - eight, south row at R0 (``u_slice0`` to ``u_slice3``), north row at MX
+       (``u_slice4`` to ``u_slice7``), ``u_slice2`` raised 50 um
+   * - keep-out
+     - x = 583.4 to 628.4 um, y = 0 to 45 um, on the south edge under column 2
+   * - signal routing
+     - M1 to M7 (M7 over the slices)
+   * - power
+     - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh under the bumps
+   * - timing, functional mode
+     - setup +7.1 ps at SS, hold +18.6 / +14.6 / +2.5 ps at SS / TT / FF
+
+The keep-out is reserved for the chip's PLL and its supply filter. Inside it the
+subsystem has no cells, no rows and no wires on M1 to M7, as a placement
+blockage and a routing obstruction on each of those layers. The top's M7 straps
+stop at its edge. The M8 and M9 power mesh does cross it, since only cells and
+signal routing below M8 are barred there. A PLL that needs M8 and M9 clear as well would need the mesh
+cut over the square, and the IR figures below would then no longer hold.
+
+Slice 2 stands 50 um above its row, 10 um clear of the keep-out, and the area
+between them holds the clock root and repeaters of the top. The floorplan is
+drawn in the specification (Floorplan).
+
+Pins
+~~~~
+
+Every output leaves from a flop (interface document, Top-level ports).
+
+.. list-table:: Pin sides (final layout of the top after ECO round 6)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - place
+   * - west
+     - ``ev0_valid``, ``ev0_ready``, ``ev0_data[63:0]``, ``ev1_*`` alike,
+       ``qh_valid``, ``qh_data[14:0]``
+     - spine, y = 182.7 to 231.9 um, M4
+   * - east
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_last``, ``rpt_data[127:0]``
+     - spine, y = 182.5 to 194.9 um, M4
+   * - north
+     - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[0]``,
+       ``scan_out[4]``
+     - channel between columns 0 and 1, x = 238.0 to 247.9 um, M5
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[3:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``tb_tick``, ``scan_in[8]``, ``scan_out[8]``,
+       ``scan_out[1]``, ``scan_out[5]``
+     - channel between columns 1 and 2, x = 481.4 to 489.9 um, M5
+   * - north
+     - ``scan_out[2]``, ``scan_out[3]``, ``scan_out[6]``, ``scan_out[7]``
+     - channel between columns 2 and 3, x = 731.5 to 731.8 um, M5
+   * - south
+     - ``clk``
+     - x = 578.4 um, 5 um west of the keep-out, M5
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the south edge beside the keep-out, and ``reg_clk`` on the
+north edge in the channel between columns 1 and 2. The two are asynchronous.
+Both trees are inside the block, and the specification (Clocking) describes
+them. The port budgets below count from the mean arrival at the top's own
+registers, so the chip sees the budget in full only if it clocks the flops on
+the other side of each port at that mean arrival. The block's insertion delay
+to that mean is given here for the chip's tree to balance against.
+
+.. list-table:: Insertion delay from the clock pin to the mean register arrival, ps (top sign-off after ECO round 6)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - registers
+   * - ``clk``
+     - 700.4
+     - 534.1
+     - 439.4
+     - 6,073 in the top (the slices' registers are balanced to the same mean)
+   * - ``reg_clk``
+     - 198.9
+     - 148.2
+     - 120.2
+     - 317
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and each is
+synchronized into its own domain by two flops. The constraints give each a
+bound of 1,000 ps to its synchronizer with clock latency ignored. ``rst_n``
+must stay low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
+``reg_clk`` cycles (specification, Resets). After ``rst_n`` rises, the event
+ports stay not ready for about 260 cycles while every slice clears its SRAMs.
+
+Port budgets
+~~~~~~~~~~~~
+
+These are the specification's top I/O targets, counted from the mean ``clk`` or
+``reg_clk`` arrival at the top's registers. An input budget is the latest
+arrival at the pin, an output budget the time the chip may take after the pin.
+The minimum is 0 on every port, and every port is driven by a BUFx4 and loads
+10 fF in the constraints.
+
+.. list-table:: Top port budgets (constraints/condor_urr_func.sdc and condor_urr_shift.sdc)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - functional mode (ps)
+     - shift mode (ps)
+   * - ``ev0_valid``, ``ev0_data``, ``ev1_valid``, ``ev1_data``, ``tb_tick``,
+       ``rpt_ready``
+     - ``clk``
+     - in
+     - 450
+     - 450
+   * - ``ev0_ready``, ``ev1_ready``, ``qh_valid``, ``qh_data``
+     - ``clk``
+     - out
+     - 500
+     - 400
+   * - ``rpt_valid``, ``rpt_last``, ``rpt_data``
+     - ``clk``
+     - out
+     - 400
+     - 400
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - in
+     - 2,000
+     - 450
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - out
+     - 2,000
+     - 400
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - in, out
+     - 450, 400 (timed as data)
+     - 3,000 each way
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``reg_clk``
+     - in, out
+     - 450, 400 (timed as data)
+     - 3,000 each way
+   * - ``scan_en``
+     - 
+     - in
+     - held at 0
+     - held at 1
+
+In shift mode both clocks run at 10 ns, and every port is timed with the budget
+in the last column. ``scan_en`` may change only between shift and capture, at
+the test clock.
+
+Scan
+~~~~
+
+The block has nine scan chains with a common ``scan_en``. Chains 0 to 3 enter at
+``scan_in[3:0]``, run through chains 0 to 3 of slices 0, 1, 2 and 3 in turn and
+then through a share of the top's ``clk`` flops to ``scan_out[3:0]``. Chains 4
+to 7 do the same through slices 4 to 7. Chain 8 holds the 317 ``reg_clk`` flops.
+No chain mixes the clocks, so there are no lock-up latches. The slice and top
+flops on one chain share the mean clock arrival, and flat timing checks the
+shift-mode hold across every link (fifth flat run: +3.7 ps at SS, +2.9 ps at
+FF). A synchronizer's first stage and the flop it feeds always stay together on
+a chain of the top, with the first stage first, so no chain ends on a first
+stage. The chains are stitched by placement, so the order within the top's share is the
+placement order and is given by the netlist.
+
+.. list-table:: Scan chains (scan shift simulation of the final netlist, top after ECO round 6)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+     - flops
+     - ``scan_out`` after the shift
+   * - 0
+     - ``clk``
+     - slices 0 to 3 chain 0, 759 top flops
+     - 10,503
+     - inverted
+   * - 1
+     - ``clk``
+     - slices 0 to 3 chain 1, 760 top flops
+     - 10,508
+     - not inverted
+   * - 2, 3
+     - ``clk``
+     - slices 0 to 3 chain 2 or 3, 759 top flops
+     - 10,507
+     - inverted
+   * - 4
+     - ``clk``
+     - slices 4 to 7 chain 0, 759 top flops
+     - 10,503
+     - inverted
+   * - 5 to 7
+     - ``clk``
+     - slices 4 to 7 chain 1, 2 or 3, 759 top flops
+     - 10,507
+     - inverted
+   * - 8
+     - ``reg_clk``
+     - 317 top flops
+     - 317
+     - inverted
+
+The scan flop (SDFHx1) has only an inverted output, so every link inverts and a
+chain of odd length delivers its input inverted. The simulation shifts all nine
+chains for 11,020 cycles and finds each polarity as expected.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop may be 3% of the 0.70 V typical supply on each rail, flat across
+both levels. Because the drops add, 2.5% (17.5 mV) is the top's share, from the
+bumps to the slice pins and its own cells, and 0.5% (3.5 mV) the slice's.
+
+The drop at the top is computed with each bump as an ideal source. The chip's
+bump plan must match this model for the figures to hold. Each rail has bumps 50
+um apart, the VSS array is offset from the VDD array by 25 um on both axes, and
+each bump is modelled as source points every 2 um along the M9 straps of its net
+under its 16 um pad (``make top-bumps``, flow/top/condor_urr_bumps.toml). The
+M8 and M9 mesh carries only power, a VDD and VSS pair every 10 um on each layer
+with straps 1.6 um wide.
+
+.. list-table:: Power and IR drop (top sign-off after ECO round 6, own checks on the same layouts)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - bumps, source points per rail
+     - 133, 2,128
+     -
+   * - top drop, VDD
+     - 1.89% (13.2 mV, in ``u_slice6``)
+     - 2.5%
+   * - top drop, VSS
+     - 1.77% (12.4 mV, in ``u_slice0``)
+     - 2.5%
+   * - flat sum with the slice's drop (``make ir-sum``)
+     - 2.06% VDD, 1.94% VSS
+     - 3%
+   * - power at TT, bench run ``workload``
+     - 567.9 mW
+     -
+
+The power figure comes from the top testbench's ``workload`` run (spread traffic
+at two events per cycle, 46 us), with the top's own cells annotated from that
+run. Each slice counts with the 70.4 mW of the slice's own sign-off run, which
+uses the slice bench's ``hot`` run at one event per cycle into one slice, so
+the eight slices give 563.0 mW and the top's own cells 4.8 mW. Under spread
+traffic a slice takes a quarter of that rate, so the slices are counted at four
+times the event rate that the workload gives them. Of each slice's 70.4 mW, 62.6 mW is the SRAMs, which rests on their
+abstract model.
+
+Slice
+-----
+
+This part is for placing ``urr_slice`` in another design, and it also gives what
+the top assumes of each slice.
+
+Outline, orientation and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Slice outline (slice sign-off)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - size
+     - 230.04 x 137.97 um, 31,738.6 um2
+   * - signal pins
+     - 308, all on the north edge, at y = 137.57 to 137.97 um (0.40 um long),
+       alternately on M3 and M5
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M6, 26 horizontal straps each across the full
+       width, 0.288 um wide, a pair every 5.4 um
+   * - blocked layers
+     - M1 to M6 over the whole outline
+   * - allowed orientations
+     - R0 and MX
+   * - halo
+     - 2 um, as the top keeps its rows from every slice
+
+The slice routes on M1 to M6, so a design that places it may route its own
+signals over it on M7 only. In the subsystem the top's detailed route puts
+16,022 um of wire on M7 (top sign-off after ECO round 6), and its M7, M8 and M9
+power straps cross the slices as well.
+
+Only R0 and MX are allowed. Both keep the pins on a horizontal edge in their
+west-to-east order, which is what the spine's flow, the port budgets and the
+flat timing runs assume (the north row uses MX to face its pins south). MY and
+R180 would reverse the pin order, and a quarter turn would put the pins on a
+vertical edge, where M3 and M5 run along the edge rather than into it, and
+would turn the M6 supply straps parallel to the top's M7 straps. No other orientation has been timed or checked.
+
+Pins
+~~~~
+
+The pins follow the order of the slice port table in the interface document,
+about 0.74 um apart from 2 um in at each corner.
+
+.. list-table:: Slice pin places (slice LEF of the second pass)
+   :header-rows: 1
+
+   * - ports
+     - x (um)
+   * - ``eva_valid``, ``eva_data[42:0]``, ``evb_valid``, ``evb_data[42:0]``,
+       ``ev_credit``
+     - 2.0 to 66.8
+   * - ``qh_valid``, ``qh_data[11:0]``, ``qh_credit``
+     - 67.5 to 77.1
+   * - ``clk``
+     - 77.8 (M3)
+   * - ``rst_n``, ``tick``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 78.6 to 85.9
+   * - ``lko_valid``, ``lko_data[12:0]``, ``lko_credit``, ``lki_valid``,
+       ``lki_data[9:0]``, ``lki_credit``
+     - 86.7 to 105.8
+   * - ``lw_valid``, ``lw_data[31:0]``, ``lw_done``, ``ready``
+     - 106.6 to 131.6
+   * - ``rpt_valid``, ``rpt_last``, ``rpt_data[127:0]``, ``rpt_credit``
+     - 132.3 to 228.0
+
+Power pins
+~~~~~~~~~~
+
+The slice's supply pins are its own top-level straps, horizontal on M6. The
+design above must cross them with vertical M7 straps and drop vias onto them. In
+the subsystem the top's M7 straps are 0.544 um wide with a VDD and VSS pair
+every 10.8 um, and the M6 to M7 vias use a cut pitch of 0.078 um, because the
+default via arrays break the V6 spacing rule. Inside, M5 straps every 2.16 um
+over the core and every 2.4 um over the SRAMs join the M1 and M2 rails and the
+SRAMs' M4 supply rails to the M6 straps.
+
+The slice's share of the static drop is 0.5% (3.5 mV at TT). Its sign-off
+computes the drop from ideal supplies on all 78 shapes of each M6 pin net, so
+the design above must feed those straps within its own share.
+
+.. list-table:: Slice IR drop and power (slice sign-off)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - drop, VDD
+     - 0.18% (1.23 mV, at ``sram_clkbuf_0``)
+     - 0.5%
+   * - drop, VSS
+     - 0.16% (1.14 mV, at ``sram_clkbuf_6``)
+     - 0.5%
+   * - power at TT, slice bench run ``hot``
+     - 70.4 mW, of which 62.6 mW in the SRAMs
+     -
+
+Clock
+~~~~~
+
+The slice's registers must see the same mean clock arrival as the flops at the
+other end of its ports, because every port path is one flop-to-flop cycle split
+between the two sides. The design that places the slice therefore feeds its
+``clk`` pin earlier than its own flops by the slice's insertion delay. The slice
+constraint set states a source latency at the pin, but every port delay counts
+from the mean register arrival, so that latency moves no budget.
+
+.. list-table:: Slice clock figures, ps (slice views and sign-off of the second pass, top finish after ECO round 6)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - source latency at the pin in the slice constraint set, functional mode
+     - 150
+     - 110
+     - 90
+   * - insertion delay, timing view (the early feed the top must give)
+     - 311.8
+     - 232.3
+     - 187.1
+   * - slice registers from the pin, mean, slice sign-off
+     - 338.7
+     - 246.3
+     - 195.0
+   * - arrival at the slice pins in the top, mean
+     - 377.4
+     - 298.3
+     - 253.8
+   * - top registers less the slices' registers, in the top
+     - 11.2
+     - 3.5
+     - -1.6
+
+The pin latency in the constraint set was set before the top's tree was built,
+and the arrival measured at the pins is 2.5 to 2.8 times that. The shift-mode
+constraint set gives the pin no latency. Clock-pin slew at the slice pins reads
+up to 77.5 ps at SS in the top (``u_slice1/clk``, top finish after ECO round 6).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every slice input is captured in a flop beside its pin and every output leaves
+from a flop, so a boundary path has one period less the setup uncertainty,
+1,000 - 30 = 970 ps, from flop to flop. The slice constraint set gives each port
+the part outside the slice, counted from the mean arrival at the slice's
+registers. The derivation is in the specification (Slice port budgets), and the
+table of every port against flat timing in all eight places is in the slice
+port budget table document.
+
+The budgets are being revised from the fifth flat run, so this whole table will
+be replaced after the rebuild. The margins are the worst over the eight
+instances, setup at SS and hold at SS and FF.
+
+.. list-table:: Slice port budgets outside the slice, functional mode, ps (constraints/urr_slice_func.sdc before the rebudget, margins from the fifth flat run)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - direction
+     - max
+     - min
+     - setup margin
+     - hold margin
+   * - events
+     - ``eva_*``, ``evb_*``
+     - in
+     - 750
+     - 20
+     - +17.3
+     - +17.7
+   * - event credit
+     - ``ev_credit``
+     - out
+     - 700
+     - 0
+     - +55.3
+     - -52.4
+   * - notices
+     - ``qh_valid``, ``qh_data``
+     - out
+     - 700
+     - 0
+     - -82.0
+     - -70.9
+   * - notice credit
+     - ``qh_credit``
+     - in
+     - 750
+     - 20
+     - +115.2
+     - +68.9
+   * - reset, tick
+     - ``rst_n``, ``tick``
+     - in
+     - 750
+     - 20
+     - +78.2
+     - +99.1
+   * - linked commands out
+     - ``lko_valid``, ``lko_data``
+     - out
+     - 700
+     - 0
+     - +105.4
+     - -60.8
+   * - linked-command credit in
+     - ``lko_credit``
+     - in
+     - 750
+     - 20
+     - +297.0
+     - +38.4
+   * - linked commands in
+     - ``lki_valid``, ``lki_data``
+     - in
+     - 750
+     - 20
+     - +280.8
+     - +25.9
+   * - linked-command credit out
+     - ``lki_credit``
+     - out
+     - 700
+     - 0
+     - +205.5
+     - +22.5
+   * - limit write
+     - ``lw_valid``, ``lw_data``
+     - in
+     - 750
+     - 20
+     - +168.9
+     - +65.4
+   * - limit write done, ready
+     - ``lw_done``, ``ready``
+     - out
+     - 700
+     - 0
+     - +14.7
+     - +0.2
+   * - reports
+     - ``rpt_valid``, ``rpt_last``, ``rpt_data``
+     - out
+     - 700
+     - 0
+     - +302.9
+     - -104.0
+   * - report credit
+     - ``rpt_credit``
+     - in
+     - 750
+     - 20
+     - +538.9
+     - +36.7
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 750, 700
+     - 20, 0
+     - -16.1, +144.4
+     - +74.4, -72.3
+   * - scan, shift mode
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 3,000
+     - 20, 0
+     - -309.2, +2,444.4
+     - +72.9, -72.3
+   * - scan enable
+     - ``scan_en``
+     - in
+     - 0
+     - 0
+     - held
+     - held
+
+``clk`` has no budget. Every port is driven by a BUFx4 and loads 10 fF in the
+constraints. The slice signs off against these budgets (slice sign-off: setup
++12.4 ps at SS, hold +7.8 ps at FF, port registers within 40.9 ps of the mean
+arrival against 50 ps). A negative margin means that the top's side of the path
+takes more than its budget in flat timing. The flat run still passes every
+setup and hold slack, since the slice's side of those paths leaves more than its
+share.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+The slice has four scan chains on ``clk`` with a common ``scan_en``, which also
+drives the test enable of every clock gate. Chain 0 holds 2,436 flops and chains
+1 to 3 hold 2,437 each (slice placement, ``make slice-place``), so chain 0
+delivers its input as it was and chains 1 to 3 inverted. The chains are stitched
+in placement order, with no lock-up latches, since the slice has one clock.
+Each ``scan_out`` leaves through a buffer beside its pin. The scan shift
+simulation of the final slice netlist passes on all four chains (own checks on
+the layouts of record).
+
+``rst_n`` is a synchronous, active-low reset. It is captured in a flop at the
+pin like every other input, so the slice logic sees it one cycle later. The
+slice testbench applies it for 8 cycles, the shortest length tested, and a
+design that places the slice should give at least that. After it rises the
+slice clears all 256 rows of every SRAM, which takes 256 cycles, and then
+raises ``ready``. Until then it returns
+no credit and accepts no limit write or linked command.
+
+Timing view accuracy
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's timing view (Liberty per corner, written from the extracted final
+layout) times the paths that a slice launches differently from the slice's own
+netlist with its parasitics. Its clock-to-output arcs are slower than the
+slice's own timing, which is pessimistic for setup at the top and optimistic for
+hold. The top's ECO rounds 5 and 6 give every hold path launched by a slice a
+margin for the gap, and flat timing across both levels passes (fifth flat run:
+setup +5.6 ps, hold +3.7 ps at SS and +2.9 ps at FF). A design that times the
+slice through the view alone must allow for the gap in the same way. The view
+is being corrected, and this table will be replaced after the rebuild.
+
+.. list-table:: Slice timing view against flat timing (runs/2026-12-26-top-eco-rounds.rst and runs/2026-12-26-eco-round6.rst)
+   :header-rows: 1
+
+   * - check
+     - view against flat timing
+     - allowance in the top's ECO
+   * - hold at SS, paths launched by a slice
+     - 17.6 to 20.5 ps optimistic (60 endpoints, fourth flat run's layout)
+     - 28 ps margin
+   * - hold at FF, paths launched by a slice
+     - about 11 ps optimistic (40 endpoints, third flat run)
+     - 16 ps margin
+   * - setup at SS, ``clk`` to ``rpt_data[8]`` at 10 fF
+     - 452.9 ps in the view against 426.0 ps in the slice's own timing,
+       pessimistic
+     - none needed
+   * - paths launched in the top
+     - within 0.1 ps
+     -
+
+Estimates, samples and what was not run
+----------------------------------------
+
+The SRAM, ``fakeram_256x128``, has an abstract model with a typical timing view
+only and no layout. Every figure that rests on it is an estimate:
+
+- Timing of every path into or out of an SRAM at SS and FF. The SRAM's typical
+  arcs are derated by 10% (0.90 early, 1.10 late) at every corner, where the
+  other cells get 5%.
+- The static IR drop at both levels, which counts each SRAM at 5 mW.
+- The power figures, whose SRAM part (62.6 mW per slice) comes from the typical
+  view.
+- DRC and LVS, which take each SRAM as its LEF pins.
+
+Some checks ran on part of the design or in part:
+
+- DRC ran 258 rules on the sign-off command's sample of windows: 738 of the
+  top's 3,686 and 68 of the slice's 336. Other windows were not checked.
+  Markers in rules that stock blocks also break are not judged (515,440 in 17
+  rules at the top, 48,545 in 14 at the slice).
+- LVS traced metal and vias to the cells' pins and extracted no devices, since
+  ASAP7 has no LVS deck. At the top the slices are traced to their pins only,
+  and each slice's inside is checked in the slice's run.
+- Power uses activity from a simulation without cell delays, so glitch power is
+  left out.
+- Flat timing across both levels ran at SS and FF, in both modes, not at TT.
+- The clock-domain crossing search ran in functional mode only.
+
+Not run:
+
+- Antenna checks, since the kit has no antenna rules.
+- Dynamic IR drop and electromigration. Both levels were analysed for static
+  drop only, with ideal sources at the bumps or pins and no package model.
+- A complete ``make signoff`` from a clean checkout with the current flow. The
+  layouts of record were built stage by stage, and a clean build of the slice
+  now uses a setup margin of 20 ps in its ECO stage against the 5 ps of the
+  slice of record (runs/2026-12-26-eco-round6.rst).
+- A release run of the sign-off command. At a release the slice's extra
+  testbench run ``wrap`` does not count, and its mutant draw reads 25 of 30
+  against a bar of 26.
+
+Hand-off folder
+---------------
+
+``make handoff`` collects the views of both levels from the final databases into
+``build/handoff``. The constraint files in ``constraints/`` call a procedure of
+the installed sign-off command for the mean clock arrival, so the hand-off
+writes each mode's constraints out with every value resolved.
+
+.. list-table:: Hand-off contents
+   :header-rows: 1
+
+   * - view
+     - level
+     - one per
+     - made from
+   * - LEF abstract
+     - slice
+     -
+     - ``build/slice/views/urr_slice.lef``
+   * - Liberty timing view
+     - slice
+     - corner (SS, TT, FF)
+     - ``build/slice/views/urr_slice_*.lib``
+   * - netlist
+     - slice
+     -
+     - ``build/slice/final.v``
+   * - SPEF
+     - slice
+     - corner
+     - ``build/slice/views/urr_slice_*.spef``
+   * - GDS
+     - slice
+     -
+     - ``build/slice/final.gds``
+   * - SDC, every value resolved
+     - slice
+     - mode (``func``, ``shift``)
+     - ``constraints/urr_slice_*.sdc``
+   * - GDS with the slices merged
+     - subsystem
+     -
+     - ``build/top/final.gds``
+   * - netlist
+     - top
+     -
+     - ``build/top/final.v``
+   * - SPEF
+     - top
+     -
+     - ``build/top/final.spef``
+   * - SDC, every value resolved
+     - top
+     - mode
+     - ``constraints/condor_urr_*.sdc``
+   * - slice port budget table, CSV and RST
+     - slice
+     -
+     - ``build/flat_timing/budget_table.*`` (``make flat-timing``)
+
+There is no LEF or Liberty view of the whole subsystem.
+
+Runs behind the figures
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+     - record
+     - built from
+   * - slice sign-off
+     - whole sign-off of the slice of the second back-end pass, both modes,
+       SIGNOFF PASS
+     - runs/2026-12-26-eco-round6.rst
+     - flow of commit ``313e406``, RTL of ``28da7f9``
+   * - slice views of the second pass
+     - LEF and Liberty per corner written from that slice
+     - runs/2026-12-25-second-pass.rst
+     - the same
+   * - top sign-off after ECO round 6
+     - whole sign-off of the top, both modes, SIGNOFF PASS
+     - runs/2026-12-26-eco-round6.rst
+     - flow of commit ``97a175e``
+   * - top finish after ECO round 6
+     - the finish stage's timing report of that top, extracted, slice views
+     - runs/2026-12-26-eco-round6.rst
+     - the same
+   * - fifth flat run
+     - ``make flat-timing`` on both layouts of record
+     - doc/budget_table.rst (Fifth run)
+     - the same
+   * - own checks on the same layouts
+     - ``make vt-final ir-sum checks``
+     - runs/2026-12-26-eco-round6.rst
+     - the same
+   * - slice placement
+     - ``make slice-place``, scan chains
+     - runs/2026-12-25-slice-placement.rst
+     - the slice of record's early stages
