@@ -287,8 +287,8 @@ run. Each slice counts with the 70.4 mW of the slice's own sign-off run, which
 uses the slice bench's ``hot`` run at one event per cycle into one slice, so
 the eight slices give 563.0 mW and the top's own cells 4.8 mW. Under spread
 traffic a slice takes a quarter of that rate, so the slices are counted at four
-times the event rate that the workload gives them. Of each slice's 70.4 mW, 62.6 mW is the SRAMs, which rests on their
-abstract model.
+times the event rate that the workload gives them. Of each slice's 70.4 mW,
+62.6 mW is the SRAMs', which rests on their abstract model.
 
 Slice
 -----
@@ -764,7 +764,7 @@ Runs behind the figures
      - the same
    * - fifth flat run
      - ``make flat-timing`` on both layouts of record
-     - doc/budget_table.rst (Fifth run)
+     - Slice port budget table, section Fifth run
      - the same
    * - own checks on the same layouts
      - ``make vt-final ir-sum checks``

@@ -927,7 +927,7 @@ longer.
      - constraints/urr_slice_func.sdc
 
 Flat timing times both trees together, each slice through its own netlist and
-wires (fifth flat run, doc/budget_table.rst). There the slice registers' late
+wires (slice port budget table, Fifth run). There the slice registers' late
 arrival at SS averages 739.1 ps over the eight instances against 745.7 ps for
 the top's registers, and 470.6 against 466.8 ps at FF. The instances spread
 from 720.6 ps (``u_slice5``) to 759.3 ps (``u_slice6``) at SS, following the
