@@ -10,10 +10,10 @@ registers are given in the Condor-URR interface document, and the function
 behind them in the Condor-URR specification.
 
 Every figure below names the run that made it, and the runs are listed with
-their records at the end. The slice port budgets, the clock latency in the
-slice constraint set and the slice timing view are being revised, and both
-levels will be rebuilt on them. Each table names in its title the run it comes
-from, so that a table can be replaced as a whole after the rebuild.
+their records at the end. The slice port budgets, the clock latency in the slice
+constraint set and the slice timing view are being revised, and both levels will
+be rebuilt on them. Each table names in its title the run it comes from, so that
+a table can be replaced as a whole after the rebuild.
 
 Subsystem
 ---------
@@ -44,8 +44,9 @@ The keep-out is reserved for the chip's PLL and its supply filter. Inside it the
 subsystem has no cells, no rows and no wires on M1 to M7, as a placement
 blockage and a routing obstruction on each of those layers. The top's M7 straps
 stop at its edge. The M8 and M9 power mesh does cross it, since only cells and
-signal routing below M8 are barred there. A PLL that needs M8 and M9 clear as well would need the mesh
-cut over the square, and the IR figures below would then no longer hold.
+signal routing below M8 are barred there. A PLL that needs M8 and M9 clear as
+well would need the mesh cut over the square, and the IR figures below would
+then no longer hold.
 
 Slice 2 stands 50 um above its row, 10 um clear of the keep-out, and the area
 between them holds the clock root and repeaters of the top. The floorplan is
@@ -94,8 +95,8 @@ north edge in the channel between columns 1 and 2. The two are asynchronous.
 Both trees are inside the block, and the specification (Clocking) describes
 them. The port budgets below count from the mean arrival at the top's own
 registers, so the chip sees the budget in full only if it clocks the flops on
-the other side of each port at that mean arrival. The block's insertion delay
-to that mean is given here for the chip's tree to balance against.
+the other side of each port at that mean arrival. The block's insertion delay to
+that mean is given here for the chip's tree to balance against.
 
 .. list-table:: Insertion delay from the clock pin to the mean register arrival, ps (top sign-off after ECO round 6)
    :header-rows: 1
@@ -117,9 +118,9 @@ to that mean is given here for the chip's tree to balance against.
      - 317
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and each is
-synchronized into its own domain by two flops. The constraints give each a
-bound of 1,000 ps to its synchronizer with clock latency ignored. ``rst_n``
-must stay low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
+synchronized into its own domain by two flops. The constraints give each a bound
+of 1,000 ps to its synchronizer with clock latency ignored. ``rst_n`` must stay
+low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
 ``reg_clk`` cycles (specification, Resets). After ``rst_n`` rises, the event
 ports stay not ready for about 260 cycles while every slice clears its SRAMs.
 
@@ -129,8 +130,8 @@ Port budgets
 These are the specification's top I/O targets, counted from the mean ``clk`` or
 ``reg_clk`` arrival at the top's registers. An input budget is the latest
 arrival at the pin, an output budget the time the chip may take after the pin.
-The minimum is 0 on every port, and every port is driven by a BUFx4 and loads
-10 fF in the constraints.
+The minimum is 0 on every port, and every port is driven by a BUFx4 and loads 10
+fF in the constraints.
 
 .. list-table:: Top port budgets (constraints/condor_urr_func.sdc and condor_urr_shift.sdc)
    :header-rows: 1
@@ -198,8 +199,8 @@ flops on one chain share the mean clock arrival, and flat timing checks the
 shift-mode hold across every link (fifth flat run: +3.7 ps at SS, +2.9 ps at
 FF). A synchronizer's first stage and the flop it feeds always stay together on
 a chain of the top, with the first stage first, so no chain ends on a first
-stage. The chains are stitched by placement, so the order within the top's share is the
-placement order and is given by the netlist.
+stage. The chains are stitched by placement, so the order within the top's share
+is the placement order and is given by the netlist.
 
 .. list-table:: Scan chains (scan shift simulation of the final netlist, top after ECO round 6)
    :header-rows: 1
@@ -255,8 +256,8 @@ The drop at the top is computed with each bump as an ideal source. The chip's
 bump plan must match this model for the figures to hold. Each rail has bumps 50
 um apart, the VSS array is offset from the VDD array by 25 um on both axes, and
 each bump is modelled as source points every 2 um along the M9 straps of its net
-under its 16 um pad (``make top-bumps``, flow/top/condor_urr_bumps.toml). The
-M8 and M9 mesh carries only power, a VDD and VSS pair every 10 um on each layer
+under its 16 um pad (``make top-bumps``, flow/top/condor_urr_bumps.toml). The M8
+and M9 mesh carries only power, a VDD and VSS pair every 10 um on each layer
 with straps 1.6 um wide.
 
 .. list-table:: Power and IR drop (top sign-off after ECO round 6, own checks on the same layouts)
@@ -284,11 +285,11 @@ with straps 1.6 um wide.
 The power figure comes from the top testbench's ``workload`` run (spread traffic
 at two events per cycle, 46 us), with the top's own cells annotated from that
 run. Each slice counts with the 70.4 mW of the slice's own sign-off run, which
-uses the slice bench's ``hot`` run at one event per cycle into one slice, so
-the eight slices give 563.0 mW and the top's own cells 4.8 mW. Under spread
-traffic a slice takes a quarter of that rate, so the slices are counted at four
-times the event rate that the workload gives them. Of each slice's 70.4 mW,
-62.6 mW is the SRAMs', which rests on their abstract model.
+uses the slice bench's ``hot`` run at one event per cycle into one slice, so the
+eight slices give 563.0 mW and the top's own cells 4.8 mW. Under spread traffic
+a slice takes a quarter of that rate, so the slices are counted at four times
+the event rate that the workload gives them. Of each slice's 70.4 mW, 62.6 mW is
+the SRAMs', which rests on their abstract model.
 
 Slice
 -----
@@ -328,8 +329,9 @@ Only R0 and MX are allowed. Both keep the pins on a horizontal edge in their
 west-to-east order, which is what the spine's flow, the port budgets and the
 flat timing runs assume (the north row uses MX to face its pins south). MY and
 R180 would reverse the pin order, and a quarter turn would put the pins on a
-vertical edge, where M3 and M5 run along the edge rather than into it, and
-would turn the M6 supply straps parallel to the top's M7 straps. No other orientation has been timed or checked.
+vertical edge, where M3 and M5 run along the edge rather than into it, and would
+turn the M6 supply straps parallel to the top's M7 straps. No other orientation
+has been timed or checked.
 
 Pins
 ~~~~
@@ -437,12 +439,12 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every slice input is captured in a flop beside its pin and every output leaves
-from a flop, so a boundary path has one period less the setup uncertainty,
-1,000 - 30 = 970 ps, from flop to flop. The slice constraint set gives each port
-the part outside the slice, counted from the mean arrival at the slice's
-registers. The derivation is in the specification (Slice port budgets), and the
-table of every port against flat timing in all eight places is in the slice
-port budget table document.
+from a flop, so a boundary path has one period less the setup uncertainty, 1,000
+- 30 = 970 ps, from flop to flop. The slice constraint set gives each port the
+part outside the slice, counted from the mean arrival at the slice's registers.
+The derivation is in the specification (Slice port budgets), and the table of
+every port against flat timing in all eight places is in the slice port budget
+table document.
 
 The budgets are being revised from the fifth flat run, so this whole table will
 be replaced after the rebuild. The margins are the worst over the eight
@@ -575,8 +577,8 @@ instances, setup at SS and hold at SS and FF.
 constraints. The slice signs off against these budgets (slice sign-off: setup
 +12.4 ps at SS, hold +7.8 ps at FF, port registers within 40.9 ps of the mean
 arrival against 50 ps). A negative margin means that the top's side of the path
-takes more than its budget in flat timing. The flat run still passes every
-setup and hold slack, since the slice's side of those paths leaves more than its
+takes more than its budget in flat timing. The flat run still passes every setup
+and hold slack, since the slice's side of those paths leaves more than its
 share.
 
 Scan and reset
@@ -586,18 +588,18 @@ The slice has four scan chains on ``clk`` with a common ``scan_en``, which also
 drives the test enable of every clock gate. Chain 0 holds 2,436 flops and chains
 1 to 3 hold 2,437 each (slice placement, ``make slice-place``), so chain 0
 delivers its input as it was and chains 1 to 3 inverted. The chains are stitched
-in placement order, with no lock-up latches, since the slice has one clock.
-Each ``scan_out`` leaves through a buffer beside its pin. The scan shift
-simulation of the final slice netlist passes on all four chains (own checks on
-the layouts of record).
+in placement order, with no lock-up latches, since the slice has one clock. Each
+``scan_out`` leaves through a buffer beside its pin. The scan shift simulation
+of the final slice netlist passes on all four chains (own checks on the layouts
+of record).
 
 ``rst_n`` is a synchronous, active-low reset. It is captured in a flop at the
 pin like every other input, so the slice logic sees it one cycle later. The
 slice testbench applies it for 8 cycles, the shortest length tested, and a
-design that places the slice should give at least that. After it rises the
-slice clears all 256 rows of every SRAM, which takes 256 cycles, and then
-raises ``ready``. Until then it returns
-no credit and accepts no limit write or linked command.
+design that places the slice should give at least that. After it rises the slice
+clears all 256 rows of every SRAM, which takes 256 cycles, and then raises
+``ready``. Until then it returns no credit and accepts no limit write or linked
+command.
 
 Timing view accuracy
 ~~~~~~~~~~~~~~~~~~~~
@@ -609,8 +611,8 @@ slice's own timing, which is pessimistic for setup at the top and optimistic for
 hold. The top's ECO rounds 5 and 6 give every hold path launched by a slice a
 margin for the gap, and flat timing across both levels passes (fifth flat run:
 setup +5.6 ps, hold +3.7 ps at SS and +2.9 ps at FF). A design that times the
-slice through the view alone must allow for the gap in the same way. The view
-is being corrected, and this table will be replaced after the rebuild.
+slice through the view alone must allow for the gap in the same way. The view is
+being corrected, and this table will be replaced after the rebuild.
 
 .. list-table:: Slice timing view against flat timing (runs/2026-12-26-top-eco-rounds.rst and runs/2026-12-26-eco-round6.rst)
    :header-rows: 1
