@@ -17,6 +17,7 @@ $(BUILD)/stamps/%.hash: FORCE
 
 include $(wildcard flow/slice/slice.mk flow/slice/backend.mk flow/top/top.mk flow/top/backend.mk model/model.mk \
   scripts/checks.mk scripts/flat_timing/flat_timing.mk)
+include flow/handoff/handoff.mk
 
 # Continuous integration: sign-off function checks at both levels, the slice through
 # global placement with its floorplan check, the early sign-off checks, the Vt share.
