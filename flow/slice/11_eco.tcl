@@ -67,6 +67,52 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_utilization [expr {100 * $slice_repair_utilization}]
 set_dont_use $hold_cells
 fix_hold_misses 5 HB1xp67_ASAP7_75t_R ""
+
+# Outputs with a negative minimum output delay are held past the edge by
+# delay cells ahead of their port buffer, since repair_timing -hold leaves
+# port endpoints (RSZ-0064). Each round adds one cell per miss, sized to
+# what is missing at FF.
+proc fix_output_hold {margin setup_reserve {rounds 8}} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    foreach pin [sta::endpoints] {
+      if {![$pin is_top_level_port]} {
+        continue
+      }
+      set missing [expr {$margin - [get_property $pin slack_min]}]
+      if {$missing <= 0 || [get_property $pin slack_max] < $setup_reserve} {
+        continue
+      }
+      set port [get_ports [get_full_name $pin]]
+      set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+      set buffer_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      if {[llength $buffer_input] != 1} {
+        continue
+      }
+      set cell HB1xp67_ASAP7_75t_R
+      foreach {limit name} {35 HB4xp67_ASAP7_75t_R 25 HB3xp67_ASAP7_75t_R 15 HB2xp67_ASAP7_75t_R} {
+        if {$missing > $limit} {
+          set cell $name
+          break
+        }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $buffer_input -buffer_name port_hold -net_name port_hold_net
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    incr count $added
+  }
+  puts "delay cells ahead of output ports: $count"
+  foreach pin [sta::endpoints] {
+    if {[$pin is_top_level_port] && [get_property $pin slack_min] < $margin} {
+      puts "output hold miss left: [get_full_name $pin]"
+    }
+  }
+}
+fix_output_hold 5 40
 trim_hold_cells 40 5
 report_stage $handle "after repair"
 
