@@ -61,7 +61,11 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.gds &: \
 	@tail -2 $(SLICE_LOGS)/12_stream.log
 
 # Views for the top, one session a corner, so that no view takes another
-# corner's arcs
+# corner's arcs. Each Liberty is the writer's model (kept as
+# urr_slice_CORNER.model.lib) with early clock-to-output arcs, a clock slew
+# axis and derated input margins added (13_views.tcl); make view-check
+# compares the top through them with flat timing. About three minutes a
+# corner.
 slice-views: $(SLICE)/views/urr_slice.lef
 
 SLICE_VIEWS := $(SLICE)/views/urr_slice.lef $(SLICE)/views/final.v \
