@@ -221,6 +221,11 @@ setup, slice captures       4.1    3.1    4.8
 By pin the same bounds are 4.1, 3.1 and 2.3 ps for slice-launched hold and
 4.9, 4.7 and 3.7 ps for slice-captured hold.
 
+The slew axes matter most on the inputs. With the checks of the new SS view
+put back to one value each, read at the model's slews, the input groups at
+SS differ from flat timing by up to 17.5 ps instead of 7.1 ps
+(``build/view_check/exp_scalar``).
+
 Open
 ----
 
