@@ -16,7 +16,7 @@ $(BUILD)/stamps/%.hash: FORCE
 	@scripts/stamp $@ $(STAMP_INPUTS_$*)
 
 include $(wildcard flow/slice/slice.mk flow/slice/backend.mk flow/top/top.mk flow/top/backend.mk model/model.mk \
-  scripts/checks.mk scripts/flat_timing/flat_timing.mk)
+  scripts/checks.mk scripts/flat_timing/flat_timing.mk scripts/view_check/view_check.mk)
 include flow/handoff/handoff.mk
 
 # Continuous integration: sign-off function checks at both levels, the slice through

@@ -105,7 +105,7 @@ step "constraints read"
 sta::find_requireds
 step timed
 
-# Port groups of the slice, by the names in the brief of the views
+# Port groups of the slice, by interface
 proc port_group {name} {
   foreach {pattern group} {
     eva_* event evb_* event ev_credit event
