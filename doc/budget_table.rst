@@ -615,6 +615,17 @@ left out), they are within 1 ps of the fourth run's.
      - -41.0
      - u_slice7
 
+Rebudget
+--------
+
+The budgets were revised once, from the fifth run, as the specification
+derives them (section Slice port budgets): by interface, each from the worst
+flat figure of its ports over the eight places plus a guard band of 17 ps. The
+fifth run is the table's before column, not the first, because the first four
+timed a top whose clock tree was still being repaired and they did not judge
+hold at SS, which binds every hold row. The after columns come from the first
+flat run on both levels rebuilt with the revised constraint set.
+
 First run tables
 ----------------
 
