@@ -127,7 +127,8 @@ synchronous to ``reg_clk``. Every output leaves from a flop.
      - in
      - 1
      - 
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode; changes as the scan protocol
+       says (section Scan protocol)
    * - ``scan_in``
      - in
      - 9
@@ -298,6 +299,17 @@ sampled by the core after the ack, so the host must not change them until
 command was in flight. Such a command may or may not have been written, but a
 core reset clears every rule anyway.
 
+Scan protocol
+~~~~~~~~~~~~~
+
+``scan_en`` changes only in test, while ``clk`` and ``reg_clk`` run at the
+10 ns test period, and stays constant while ``clk`` runs at the core rate: each
+change comes 0 to 0.45 ns after a rising edge of ``clk`` (never at the edge),
+and the next rising edge comes at least 9.55 ns after the change, so ten core
+periods lie between the edge before a change and the edge after it. The flow's
+functional constraints time ``scan_en`` on that rule (a multicycle of ten
+cycles), and the scan shift simulation asserts it.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -433,7 +445,8 @@ from a flop. All ports are synchronous to ``clk``.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
-     - scan enable and four chains
+     - scan enable and four chains; ``scan_en`` changes as the top's scan
+       protocol says
    * - ``lko_valid``, ``lko_data``
      - out
      - 1, 13

@@ -43,7 +43,13 @@ proc chain_order {port} {
   return $order
 }
 
-# a bad-input case edits the design here, before it is written
+# When scan_en changes, after the rising edge of clk before it: the interface
+# allows 0 to 0.45 ns (Scan protocol), and the bench takes 0.2 ns. A bad-input
+# case may move it, to show that the bench's protocol assertion catches it.
+set scan_en_rise_ns 0.2
+set scan_en_fall_ns 0.2
+
+# a bad-input case edits the design or the scan_en timing here, before the netlist is written
 if {[info exists ::env(SCAN_CASE)] && $::env(SCAN_CASE) ne ""} {
   puts "applying $::env(SCAN_CASE)"
   source $::env(SCAN_CASE)
@@ -156,12 +162,15 @@ if {$level eq "urr_slice"} {
   close $handle
 }
 
-# package with the plan, and the wrapper that ties every other input low
+# package with the plan, and the wrapper that passes clock, scan_en and the
+# chains and ties every other input low
 set handle [open $out_dir/scan_shift_plan.sv w]
 puts $handle "// Written by scripts/scan_shift/prepare.tcl from $::env(SCAN_DB)"
 puts $handle "package scan_shift_plan;"
 puts $handle "  localparam int WIDTH = $width;"
 puts $handle "  localparam int CHAINS = [llength $chains];"
+puts $handle "  localparam realtime SCAN_EN_RISE_NS = $scan_en_rise_ns;"
+puts $handle "  localparam realtime SCAN_EN_FALL_NS = $scan_en_fall_ns;"
 foreach {name index} {in_bit 0 out_bit 1 flops 2} {
   puts $handle "  function automatic int ${name}(input int chain);"
   puts $handle "    case (chain)"
@@ -190,7 +199,7 @@ set connections {}
 dict for {base direction} $ports {
   switch -glob -- $direction,$base {
     INPUT,clk - INPUT,reg_clk { lappend connections ".$base\(clock)" }
-    INPUT,scan_en { lappend connections ".$base\(1'b1)" }
+    INPUT,scan_en { lappend connections ".$base\(scan_en)" }
     INPUT,scan_in { lappend connections ".$base\(scan_in)" }
     OUTPUT,scan_out { lappend connections ".$base\(scan_out)" }
     INPUT,* { lappend connections ".$base\('0)" }
@@ -201,6 +210,7 @@ set handle [open $out_dir/scan_shift_dut.sv w]
 puts $handle "// Written by scripts/scan_shift/prepare.tcl from $::env(SCAN_DB)"
 puts $handle "module scan_shift_dut ("
 puts $handle "  input  logic                              clock,"
+puts $handle "  input  logic                              scan_en,"
 puts $handle "  input  logic \[scan_shift_plan::WIDTH-1:0\] scan_in,"
 puts $handle "  output wire  \[scan_shift_plan::WIDTH-1:0\] scan_out"
 puts $handle ");"

@@ -1,5 +1,48 @@
-// Scan shift through every chain of a placed netlist, scan_en high, clock at 10 ns
+// Scan shift through every chain of a placed netlist at a 10 ns clock, scan_en
+// raised for the shift and lowered for a capture edge by the scan protocol
 `timescale 1ns/1ps
+
+// The scan protocol of the interface (section Scan protocol): scan_en changes
+// only while clk runs at the 10 ns test period, 0 to 0.45 ns after a rising
+// edge of clk and never at the edge, and the next rising edge comes at least
+// 9.55 ns after the change. The functional constraints of the flow rest on it:
+// they give scan_en ten core cycles (multicycle setup 10, hold 9) from an input
+// delay of 0 to 0.45 ns. Each change is judged at the rising edge after it.
+module scan_en_protocol #(
+  parameter realtime LATEST_NS = 0.45,
+  parameter realtime SETTLE_NS = 9.55
+) (
+  input logic clock,
+  input logic scan_en
+);
+  realtime last_edge = -1.0;   // the last rising edge of clock
+  realtime changed_at = -1.0;  // a change of scan_en that no rising edge has followed yet
+  realtime after_edge = -1.0;  // how long after the last rising edge it came
+  int      changes = 0;
+  int      errors = 0;
+
+  // the level at time 0 is the start, not a change
+  always @(scan_en) begin
+    if ($realtime > 0.0) begin
+      changes++;
+      changed_at = $realtime;
+      after_edge = (last_edge >= 0.0) ? $realtime - last_edge : -1.0;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (changed_at >= 0.0) begin
+      assert (after_edge > 0.0 && after_edge <= LATEST_NS && $realtime - changed_at >= SETTLE_NS)
+      else begin
+        errors++;
+        $display("scan_en protocol: scan_en changed to %b at %0.3f ns, %0.3f ns after a rising edge of clk and %0.3f ns before the next (0 to %0.2f after, at least %0.2f before): FAIL",
+                 scan_en, changed_at, after_edge, $realtime - changed_at, LATEST_NS, SETTLE_NS);
+      end
+    end
+    changed_at = -1.0;
+    last_edge = $realtime;
+  end
+endmodule
 
 module scan_shift_tb;
   import scan_shift_plan::*;
@@ -8,14 +51,33 @@ module scan_shift_tb;
   localparam int WINDOW = 512;
 
   logic              clock = 1'b0;
+  logic              scan_en = 1'b0;
   logic [WIDTH-1:0]  scan_in = '0;
   wire  [WIDTH-1:0]  scan_out;
+  event              shifted;
 
   scan_shift_dut dut (
     .clock    (clock),
+    .scan_en  (scan_en),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
+
+  scan_en_protocol protocol (
+    .clock  (clock),
+    .scan_en(scan_en)
+  );
+
+  // scan_en: functional for three rising edges, then shift, then functional
+  // again for one capture edge after the shift. Each change comes after a
+  // rising edge, by the plan's times (a bad-input case moves one of them).
+  initial begin
+    repeat (3) @(posedge clock);
+    #(SCAN_EN_RISE_NS) scan_en = 1'b1;
+    @(shifted);
+    @(posedge clock);
+    #(SCAN_EN_FALL_NS) scan_en = 1'b0;
+  end
 
   int        cycles;
   int        longest;
@@ -68,6 +130,12 @@ module scan_shift_tb;
       plan_errors++;
     end
 
+    // three functional cycles, while scan_en is low
+    repeat (3) begin
+      #5 clock = 1'b1;
+      #5 clock = 1'b0;
+    end
+
     // Shift: sample each scan_out before the next rising edge, then drive the
     // next pattern bit. PRBS31 with a seed per chain, so that bits moved from
     // one chain to another do not match.
@@ -87,6 +155,13 @@ module scan_shift_tb;
         scan_in[in_bit(chain)] = lfsr[chain][0];
       end
       #3 clock = 1'b1;
+      #5 clock = 1'b0;
+    end
+
+    // one more shift edge, after which scan_en falls, and the capture edge
+    -> shifted;
+    repeat (2) begin
+      #5 clock = 1'b1;
       #5 clock = 1'b0;
     end
 
@@ -137,10 +212,16 @@ module scan_shift_tb;
       end
     end
 
-    if (failures == 0 && plan_errors == 0)
+    $display("scan_en protocol: %0d changes, %0d against the protocol", protocol.changes, protocol.errors);
+    if (protocol.changes != 2) begin
+      $display("scan_en changed %0d times, expected twice", protocol.changes);
+      plan_errors++;
+    end
+    if (failures == 0 && plan_errors == 0 && protocol.errors == 0)
       $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, cycles);
     else
-      $display("SCAN SHIFT FAIL: %0d of %0d chains failed, %0d plan errors", failures, CHAINS, plan_errors);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains failed, %0d plan errors, %0d scan_en protocol errors", failures, CHAINS,
+               plan_errors, protocol.errors);
     $finish;
   end
 
