@@ -434,6 +434,16 @@ The slice testbench does the same at the slice's ports. Its run ``wrap`` takes
 one rule of each bank through 32,770 active sweeps, so that the active-second
 count passes bit 15 and reports WRAP once; at 9.2 million cycles it is too long
 for the gate-level repeats of the other runs and is listed apart from them.
+No much shorter run reaches bit 15 through the ports: a rule gains at most one
+active second a sweep, and a sweep takes at least 256 cycles, so 32,768 seconds
+take at least 8.4 million cycles, over an hour for each gate-level repeat at the
+gate-level simulation's 2,000 cycles a second. The sign-off rules forbid a bench
+to reach inside the design, so it cannot preset the seconds in the counter SRAM
+either. A release run, which counts only the main runs, therefore finds the
+seconds WRAP mutant of bank 0 alive, and the slice's draw reads 25 of 30.
+The scan shift simulation on both final netlists raises ``scan_en`` for the
+shift and lowers it for a capture edge by the interface's scan protocol, and
+asserts that protocol at every change of ``scan_en``.
 The protocol models in Murphi check the bank pipeline with the coalescing
 buffer, and the command crossing and the credited paths with both resets.
 
