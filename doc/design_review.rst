@@ -177,11 +177,12 @@ testbench, "slice run" one of the slice testbench.
        drops its request and ends the command with ``aborted`` set in
        ``STATUS``; the staged words survive a core reset, and a new command
        waits for ready (specification, Resets; interface, Register port).
-     - bench run ``core_reset`` (a core reset 3 ``clk`` cycles after the go
-       ends the command ``aborted``, the staged words read back unchanged, and
-       a go right after the reset waits for ready and completes); Murphi
-       crossing model (the abort rule, covered after the core sampled the
-       command; counterexample ``fast_init``, one command sampled twice)
+     - bench run ``core_reset`` (a core reset 3 ``clk`` cycles after the go is
+       acknowledged ends the command ``aborted``, the staged words read back
+       unchanged, and a go right after the reset waits for ready and
+       completes); Murphi crossing model (the abort rule, covered after the
+       core sampled the command; counterexample ``fast_init``, one command
+       sampled twice)
    * - S5
      - With seven report places and a hot rule, the three operations in flight
        left at most four places free, so a sweep that needed more than four
