@@ -3,13 +3,12 @@ Condor-URR design review
 
 The plan was reviewed before design work started by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-reading of the plan later added the cases D1 to D3. The review's own record,
-"Condor-URR design review of the architecture plan", names that reading in its
-section "Second review of the plan (cases S1 to S5)": its S1 to S3 are the rows
-D1 to D3 here, and its S4 and S5 are the rows of those names. Each row gives the failing
-case, its severity, the fix now in the specification (or the reason for none),
-and the test or run that must show it. "Bench run" names a run of the top-level
-testbench, "slice run" one of the slice testbench.
+reading of the plan later added five cases, given in the section "Second review
+of the plan (cases S1 to S5)" of the Condor-URR design review of the architecture
+plan. Its S1 to S3 appear here as D1 to D3, and S4 and S5 keep their names. Each
+row gives the failing case, its severity, the fix now in the specification (or
+the reason for none), and the test or run that must show it. "Bench run" names a
+run of the top-level testbench, "slice run" one of the slice testbench.
 
 .. list-table::
    :header-rows: 1
@@ -170,19 +169,19 @@ testbench, "slice run" one of the slice testbench.
      - bench runs with both ports on one rule use equal events
    * - S4
      - A core reset during a command replayed it with the next command's
-       staging words: the core end came back idle while the register side
+       staging words. The core end came back idle while the register side
        still held its request, and sampled the words again.
      - high
-     - When the register side sees ready fall while a command is in flight, it
-       drops its request and ends the command with ``aborted`` set in
-       ``STATUS``; the staged words survive a core reset, and a new command
-       waits for ready (specification, Resets; interface, Register port).
+     - When the register side sees ready fall during a command, it drops its
+       request and ends the command with ``aborted`` set in ``STATUS``. The
+       staged words survive the core reset, and a new command waits for ready
+       (specification, section Resets).
      - bench run ``core_reset`` (a core reset 3 ``clk`` cycles after the go is
-       acknowledged ends the command ``aborted``, the staged words read back
-       unchanged, and a go right after the reset waits for ready and
-       completes); Murphi crossing model (the abort rule, covered after the
-       core sampled the command; counterexample ``fast_init``, one command
-       sampled twice)
+       acknowledged ends the command ``aborted`` with the staged words intact,
+       and a go right after the reset completes once the core is ready);
+       Murphi crossing model (abort reached after the core sampled the
+       command, and counterexample ``fast_init``, which samples one command
+       twice)
    * - S5
      - With seven report places and a hot rule, the three operations in flight
        left at most four places free, so a sweep that needed more than four
@@ -190,9 +189,9 @@ testbench, "slice run" one of the slice testbench.
      - medium
      - Five report places per bank. Places reserved by operations in flight
        count as free for the sweep test, so only reports held by the host stop
-       sweeps (specification, Output queues).
-     - slice run ``hot`` (a sweep passes row 255 of the hot bank within
-       256 x 17 cycles plus the margin for an aged limit write and two linked
-       commands, with a hot rule in each bank in turn); slice run ``credits``
-       (reports held by the host stop the sweep: 300 ticks meanwhile leave
-       255 sweeps waiting and 45 lost, and all run once the reports leave)
+       sweeps (specification, section Output queues).
+     - slice run ``hot`` (with a hot rule in each bank in turn, a sweep passes
+       row 255 of the hot bank within 256 x 17 cycles plus a margin for an
+       aged limit write and two linked commands); slice run ``credits`` (300
+       ticks while the host holds the reports leave 255 sweeps waiting and
+       lose 45, and the waiting sweeps run once the reports leave)

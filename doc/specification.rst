@@ -442,8 +442,8 @@ to reach inside the design, so it cannot preset the seconds in the counter SRAM
 either. A release run, which counts only the main runs, therefore finds the
 seconds WRAP mutant of bank 0 alive, and the slice's draw reads 25 of 30.
 The scan shift simulation on both final netlists raises ``scan_en`` for the
-shift and lowers it for a capture edge by the interface's scan protocol, and
-asserts that protocol at every change of ``scan_en``.
+shift and lowers it for a capture edge, and asserts the scan protocol of the
+Condor-URR interface document at every change.
 The protocol models in Murphi check the bank pipeline with the coalescing
 buffer, and the command crossing and the credited paths with both resets.
 

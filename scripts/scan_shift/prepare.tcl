@@ -43,9 +43,9 @@ proc chain_order {port} {
   return $order
 }
 
-# When scan_en changes, after the rising edge of clk before it: the interface
-# allows 0 to 0.45 ns (Scan protocol), and the bench takes 0.2 ns. A bad-input
-# case may move it, to show that the bench's protocol assertion catches it.
+# scan_en changes 0.2 ns after a rising edge of clk, inside the 0 to 0.45 ns
+# that the Condor-URR interface allows (section Scan protocol). A bad-input case
+# may move either change.
 set scan_en_rise_ns 0.2
 set scan_en_fall_ns 0.2
 

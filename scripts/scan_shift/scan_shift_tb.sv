@@ -2,12 +2,11 @@
 // raised for the shift and lowered for a capture edge by the scan protocol
 `timescale 1ns/1ps
 
-// The scan protocol of the interface (section Scan protocol): scan_en changes
-// only while clk runs at the 10 ns test period, 0 to 0.45 ns after a rising
-// edge of clk and never at the edge, and the next rising edge comes at least
-// 9.55 ns after the change. The functional constraints of the flow rest on it:
-// they give scan_en ten core cycles (multicycle setup 10, hold 9) from an input
-// delay of 0 to 0.45 ns. Each change is judged at the rising edge after it.
+// Scan protocol of the Condor-URR interface, asserted. A change of scan_en
+// must come 0 to 0.45 ns after a rising edge of clk, never at the edge, and at
+// least 9.55 ns before the next one. The flow's functional constraints rely on
+// this, since they give scan_en a multicycle of ten core cycles (setup 10,
+// hold 9) from an input delay of 0 to 0.45 ns.
 module scan_en_protocol #(
   parameter realtime LATEST_NS = 0.45,
   parameter realtime SETTLE_NS = 9.55
@@ -21,7 +20,7 @@ module scan_en_protocol #(
   int      changes = 0;
   int      errors = 0;
 
-  // the level at time 0 is the start, not a change
+  // the level at time 0 is no change
   always @(scan_en) begin
     if ($realtime > 0.0) begin
       changes++;
@@ -68,9 +67,7 @@ module scan_shift_tb;
     .scan_en(scan_en)
   );
 
-  // scan_en: functional for three rising edges, then shift, then functional
-  // again for one capture edge after the shift. Each change comes after a
-  // rising edge, by the plan's times (a bad-input case moves one of them).
+  // scan_en low for three edges, high for the shift, low for one capture edge
   initial begin
     repeat (3) @(posedge clock);
     #(SCAN_EN_RISE_NS) scan_en = 1'b1;
