@@ -302,13 +302,12 @@ core reset clears every rule anyway.
 Scan protocol
 ~~~~~~~~~~~~~
 
-``scan_en`` changes only in test, while ``clk`` and ``reg_clk`` run at the
-10 ns test period, and stays constant while ``clk`` runs at the core rate: each
-change comes 0 to 0.45 ns after a rising edge of ``clk`` (never at the edge),
-and the next rising edge comes at least 9.55 ns after the change, so ten core
-periods lie between the edge before a change and the edge after it. The flow's
-functional constraints time ``scan_en`` on that rule (a multicycle of ten
-cycles), and the scan shift simulation asserts it.
+``scan_en`` changes only in test mode, while ``clk`` and ``reg_clk`` run at the
+10 ns test period, and stays constant while ``clk`` runs at the core rate. Each
+change must come 0 to 0.45 ns after a rising edge of ``clk`` (never at the edge)
+and at least 9.55 ns before the next rising edge, so ten core periods separate
+the edge before a change from the edge after it. The functional constraints of
+the flow time ``scan_en`` by this rule, with a multicycle of ten cycles.
 
 Outcomes where requests meet
 ----------------------------
