@@ -20,23 +20,43 @@ include $(wildcard flow/slice/slice.mk flow/slice/backend.mk flow/top/top.mk flo
 
 # Continuous integration: sign-off function checks at both levels, the slice through
 # global placement with its floorplan check, the early sign-off checks, the Vt share.
+# Three lanes run side by side within THREADS: the top's function checks on half of
+# it, since its mutant runs take the longest, the slice's on a quarter, and the flow
+# lane (ci-slice, ci-early, ci-vt in turn) on the rest. Each level's checks have their
+# own --out, and -O prints each lane's output in one piece when it ends.
 CI := $(BUILD)/ci
 SIGNOFF_FUNCTION := lock,design,bench,mutants
+CI_TOP_JOBS := $(shell t=$$(( $(THREADS) / 2 )); echo $$(( t < 1 ? 1 : t )))
+CI_SLICE_JOBS := $(shell t=$$(( $(THREADS) / 4 )); echo $$(( t < 1 ? 1 : t )))
+CI_FLOW_THREADS := $(shell t=$$(( $(THREADS) - $(CI_TOP_JOBS) - $(CI_SLICE_JOBS) )); echo $$(( t < 1 ? 1 : t )))
 
-.PHONY: ci ci-function ci-slice ci-early ci-vt
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-slice ci-early ci-vt
 
-ci: ci-function ci-slice ci-early ci-vt
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 -O ci-function-top ci-function-slice ci-flow; status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s at THREADS=$(THREADS)"; test $$status = 0
 	@echo "ci: all checks passed"
 
 ci-function:
-	signoff run signoff/urr_slice.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/urr_slice_function
-	signoff run signoff/condor_urr.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/condor_urr_function
+	$(MAKE) --no-print-directory -j 2 -O ci-function-top ci-function-slice
+
+ci-function-slice:
+	signoff run signoff/urr_slice.toml --only $(SIGNOFF_FUNCTION) -j $(CI_SLICE_JOBS) --out $(CI)/urr_slice_function
+
+ci-function-top:
+	signoff run signoff/condor_urr.toml --only $(SIGNOFF_FUNCTION) -j $(CI_TOP_JOBS) --out $(CI)/condor_urr_function
+
+# one target at a time while both function lanes run, since they hold the other two
+# job slots of ci
+ci-flow:
+	$(MAKE) --no-print-directory ci-slice ci-early ci-vt THREADS=$(CI_FLOW_THREADS)
 
 ci-slice: slice-ci
 
 ci-early: $(BUILD)/slice/5_place.odb $(BUILD)/top/1_synth.v
-	signoff run signoff/urr_slice.toml --early $(BUILD)/slice/5_place.odb --out $(CI)/urr_slice_early
-	signoff run signoff/condor_urr.toml --early $(BUILD)/top/1_synth.v --out $(CI)/condor_urr_early
+	signoff run signoff/urr_slice.toml --early $(BUILD)/slice/5_place.odb -j $(THREADS) --out $(CI)/urr_slice_early
+	signoff run signoff/condor_urr.toml --early $(BUILD)/top/1_synth.v -j $(THREADS) --out $(CI)/condor_urr_early
 
 # the Vt check must also reject a netlist over the limit
 ci-vt: $(BUILD)/slice/1_synth.v $(BUILD)/top/1_synth.v
