@@ -71,8 +71,11 @@ fix_hold_misses 5 HB1xp67_ASAP7_75t_R ""
 # Outputs with a negative minimum output delay are held past the edge by
 # delay cells ahead of their port buffer, since repair_timing -hold leaves
 # port endpoints (RSZ-0064). Each round adds one cell per miss, sized to
-# what is missing at FF.
+# what is missing at FF. The notice data have the narrowest window: an HB3
+# cell gave 26 ps of hold at FF for 76 ps of setup at SS, which left 28 ps,
+# so these cells may take setup down to 15 ps.
 proc fix_output_hold {margin setup_reserve {rounds 8}} {
+  global block
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
     set added 0
@@ -84,9 +87,17 @@ proc fix_output_hold {margin setup_reserve {rounds 8}} {
       if {$missing <= 0 || [get_property $pin slack_max] < $setup_reserve} {
         continue
       }
-      set port [get_ports [get_full_name $pin]]
-      set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
-      set buffer_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      set buffer_input {}
+      foreach iterm [[[$block findBTerm [get_full_name $pin]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+              lappend buffer_input [get_pins [$driver getName]/[[$input getMTerm] getName]]
+            }
+          }
+        }
+      }
       if {[llength $buffer_input] != 1} {
         continue
       }
@@ -112,7 +123,7 @@ proc fix_output_hold {margin setup_reserve {rounds 8}} {
     }
   }
 }
-fix_output_hold 5 40
+fix_output_hold 5 15
 trim_hold_cells 40 5
 report_stage $handle "after repair"
 
