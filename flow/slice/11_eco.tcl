@@ -73,7 +73,9 @@ fix_hold_misses 5 HB1xp67_ASAP7_75t_R ""
 # port endpoints (RSZ-0064). Each round adds one cell per miss, sized to
 # what is missing at FF. The notice data have the narrowest window: an HB3
 # cell gave 26 ps of hold at FF for 76 ps of setup at SS, which left 28 ps,
-# so these cells may take setup down to 15 ps.
+# so these cells may take setup down to 15 ps. They come after the trim of
+# hold cells, which weighs setup against a 40 ps margin and took them down
+# to BUFx2 and -4 ps of hold at FF.
 proc fix_output_hold {margin setup_reserve {rounds 8}} {
   global block
   set count 0
@@ -123,8 +125,8 @@ proc fix_output_hold {margin setup_reserve {rounds 8}} {
     }
   }
 }
-fix_output_hold 5 15
 trim_hold_cells 40 5
+fix_output_hold 5 15
 report_stage $handle "after repair"
 
 # Clock pins must stay under 60 ps of slew at TT, which is about 75 ps at
