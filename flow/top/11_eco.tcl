@@ -4,27 +4,24 @@ source flow/slice/backend_procs.tcl
 source flow/top/clock_groups.tcl
 source flow/top/eco_procs.tcl
 
-# Six rounds. The first repairs the detailed route; cells that it adds are
-# placed and wired afresh, and its worst port path read 70 ps better before
-# routing than after. The second round repairs the first's result on its
-# own extracted wires, where few cells are new. The third does the same and
-# also gives leaf buffers of their own to registers that share a tree net
-# with other branches, makes buffers strong enough for their routed wires,
-# and checks its new cells on global-route wires before the detailed route.
-# The fourth repairs what the third's wires left: its new leaf moved 17 port
-# registers 45 ps later at FF, and one of them missed hold by 0.3 ps after
-# routing against +5 ps before. It keeps a hold margin of 8 ps, since each
-# round's detailed route moves hold by about 5 ps. The fifth keeps that
-# margin and gives paths that a slice launches a hold margin of 16 ps, since
-# flat timing found the slice's timing view about 11 ps optimistic on them at
-# FF. The sixth gives them 28 ps at SS, since flat timing of the fifth's
-# layout found the view 19 to 20 ps optimistic there (35 endpoints at up to
-# -7.2 ps, where the view read +12.1 ps), and keeps 16 ps at FF.
+# Two rounds. The global-route stage repairs setup and hold with margins
+# from the measured correlation of global-route and extracted timing, and
+# takes the edits that the third round of the earlier six-round flow made
+# (leaf buffers of their own, scan chains in the channel). The first round
+# sets the clock groups again on the extracted wires of the detailed route
+# and repairs what the route moved; the second repairs what is left on the
+# first's extracted wires. Each round routes again only the nets that it
+# changed: the wires of every other net stay as they are, so paths that the
+# round did not touch keep their extracted timing. In the six-round flow every
+# net was routed again in each round, which moved hold by about 5 ps a round
+# and never converged. The slice-launched hold margin is SLICE_HOLD_EXTRA
+# (flow/top/backend.mk), over the round's own margins.
 set round $::env(ECO_ROUND)
-set from [dict get {1 10_droute 2 11_eco 3 11_eco2 4 11_eco3 5 11_eco4 6 11_eco5} $round]
-set to [dict get {1 11_eco 2 11_eco2 3 11_eco3 4 11_eco4 5 11_eco5 6 11_eco6} $round]
-set last_round [expr {$round == 3}]
-set hold_margin [expr {$round >= 4 ? 8 : 5}]
+set from [dict get {1 10_droute 2 11_eco} $round]
+set to [dict get {1 11_eco 2 11_eco2} $round]
+# Setup keeps 10 ps against the route of the changed nets, hold 5 ps.
+set setup_margin 10
+set hold_margin 5
 flow_load $top_build/$from.odb
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -40,29 +37,14 @@ set handle [open $top_build/${to}_timing.rpt w]
 report_stage $handle "before ECO round $round, extracted"
 report_latencies $handle
 flush $handle
+set round_start [clock seconds]
+# endpoint slacks as loaded, to set against those of the round before
+dump_endpoint_slacks $top_build/${to}_endpoints_start.txt {}
 
 # cells and nets as they stand, to find what the repair touches
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set before [snapshot_insts]
+set pins_before [snapshot_nets]
 
 global_route -start_incremental
 
@@ -77,10 +59,6 @@ set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$asap7_primary_suffix]
 set pad_delay 24.0
 set pad_tolerance 12.0
 set clock_net [[$block findBTerm clk] getNet]
-if {$last_round} {
-  set split [split_mixed_leaves $clock_net BUFx8_ASAP7_75t_$asap7_primary_suffix clk_split]
-  puts $handle "registers beside other branches moved onto $split leaf buffers of their own"
-}
 set groups [clock_groups $clock_net]
 sta::worst_slack_cmd max
 set group_target [mean_clock_arrival clk SS]
@@ -146,38 +124,12 @@ foreach cell [lsort -unique $slow_drivers] {
 }
 
 # A buffer with over 250 ps of slew at its loads at SS, within 22% of the
-# Liberty limit of 320 ps, drives a wire too long for it. In the second pass
-# there were two, both BUFx2: one on the scan_in[5] chain across slice 4
-# (305 ps), one ahead of wire24329, whose pin broke the limit (333 ps). The
-# next worst buffer had 239 ps.
-if {$last_round} {
-  puts $handle "scan input buffers moved into the channel under their ports:"
-  set moved 0
-  for {set chain 0} {$chain < 8} {incr chain} {
-    incr moved [move_chain_into_channel "scan_in\[$chain\]" $handle]
-  }
-  puts $handle "  $moved in all"
-  puts $handle "buffers upsized on the extracted wires:"
-  puts $handle "  [upsize_weak_buffers 250 12f $handle] in all"
-}
+# Liberty limit of 320 ps, drives a wire too long for it (two BUFx2 in the
+# second pass, 305 and 333 ps); it takes BUFx12f of its own Vt.
+puts $handle "buffers upsized on the extracted wires:"
+puts $handle "  [upsize_weak_buffers 250 12f $handle] in all"
 
-# setup, then hold with the small HB cells freed for it alone
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-fix_hold_misses $hold_margin HB1xp67_ASAP7_75t_$asap7_primary_suffix ""
-if {$round == 5} {
-  set padded [pad_slice_launched_hold {SS 16 FF 16} HB1xp67_ASAP7_75t_$asap7_primary_suffix 40]
-  puts $handle "delay cells on slice-launched hold paths under 16 ps: $padded"
-}
-if {$round == 6} {
-  set padded [pad_slice_launched_hold {SS 28 FF 16} HB1xp67_ASAP7_75t_$asap7_primary_suffix 40]
-  puts $handle "delay cells on slice-launched hold paths under 28 ps at SS or 16 ps at FF: $padded"
-}
-trim_hold_cells 40 $hold_margin
+repair_margins $setup_margin $hold_margin $handle
 
 report_stage $handle "after repair, before routing"
 set means {}
@@ -193,70 +145,60 @@ flush $handle
 place_changed_cells $before
 connect_supplies
 
-# The repair estimates new nets on straight lines. In a trial of a third
-# round, the scan_in[5] path through a new repair buffer beside slice 4 read
-# +7.8 ps of setup slack on those estimates and -124.8 ps after routing,
-# since the buffer's wire crossed the slice. The last round
-# routes its changes globally, reads the timing on those wires, and makes
-# the buffers that drive them strong enough before the detailed route.
-if {$last_round} {
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_stage $handle "after repair, on global-route wires"
-  global_route -start_incremental
-  puts $handle "buffers upsized on the global-route wires:"
-  set upsized [upsize_weak_buffers 250 12f $handle]
-  puts $handle "  $upsized in all"
-  if {$upsized > 0} {
-    place_changed_cells $before
-    connect_supplies
-  }
-  flush $handle
+# Only the nets that the round changed lose their wires: those whose pins
+# changed, or one of whose cells is new, moved or resized. The global route
+# gives them new guides, and the detailed route, which keeps every wire in
+# the database, routes the nets without wires and mends what the new cells
+# and wires break around them. An ECO's detailed route can stop on a pin
+# that has lost its access points (DRT-1231), as it did on the slice; the
+# round then routes every net again from the kept guides, as the six-round
+# flow did, and says so.
+set repaired_at [clock seconds]
+set touched [changed_nets $before $pins_before]
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
 }
-
-# A net whose pins changed, or whose cells moved or were resized, needs new
-# wires. Routing only those reworked the whole die pass for pass and ended
-# with violations, and on the slice it stopped on pins that had lost their
-# access points (DRT-1231). So every signal and clock net loses its wires,
-# and the router starts afresh on the kept guides.
-set touched 0
+dump_endpoint_slacks $top_build/${to}_endpoints_before_route.txt $touched_names
 set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    if {$changed || ![dict exists $before $inst_name]} {
-      set changed 1
-      break
-    }
-    if {[dict get $before $inst_name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      set changed 1
-      break
-    }
-  }
-  if {$changed} {
-    incr touched
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
 }
-puts "nets changed by the repair: $touched, nets routed again: $cleared"
+set handle_nets [open $top_build/${to}_rerouted_nets.txt w]
+puts $handle_nets [join [lsort [dict keys $touched_names]] \n]
+close $handle_nets
+puts "nets changed by the repair: [llength $touched], wires removed: $cleared"
 
 global_route -end_incremental -congestion_report_file $top_build/${to}_congestion.rpt
-if {$last_round} {
-  estimate_parasitics -global_routing
-  report_stage $handle "before the detailed route, on global-route wires"
-  flush $handle
+set route_start [clock seconds]
+set route_mode incremental
+set violations 0
+# A round that changed no net keeps the routed database as it is: the
+# detailed route sweeps the whole die even when only a few nets lack wires.
+if {[llength $touched] == 0} {
+  set route_mode "none (no net changed)"
+} elseif {[catch {detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1} message]} {
+  puts "incremental detailed route stopped: $message"
+  puts $handle "incremental detailed route stopped: $message; every net routed again"
+  set route_mode full
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1
 }
-detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
+set route_end [clock seconds]
+if {[llength $touched] > 0} {
+  set violations [drt::detailed_route_num_drvs]
+}
 set antenna_nets [check_antennas -report_file $top_build/${to}_antenna.rpt]
-puts $handle "nets changed by the repair $touched, nets routed again $cleared"
+puts $handle "nets changed by the repair [llength $touched], wires removed $cleared, route $route_mode"
+puts $handle [format "times: repair %d s, global and detailed route %d s (detailed %d s)" \
+  [expr {$repaired_at - $round_start}] [expr {$route_end - $repaired_at}] [expr {$route_end - $route_start}]]
 puts $handle "router violations $violations"
 puts $handle "antenna violating nets $antenna_nets"
 close $handle

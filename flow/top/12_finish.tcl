@@ -1,7 +1,7 @@
 # condor_urr finish: filler, the final database, DEF and netlist, and timing on extracted wires
 source flow/top/backend.tcl
 
-flow_load $top_build/11_eco6.odb
+flow_load $top_build/11_eco2.odb
 
 # Plain filler in every flavour in use, since the placer matches each gap's
 # Vt implant. Decap placed after routing could break spacing to the wires.

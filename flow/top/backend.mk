@@ -16,7 +16,7 @@ top_backend = @mkdir -p $(TOP_LOGS) $(TOP_DIR)/xdg && $(TOP_ENV) SLICE_VIEWS=$(T
 top-cts: $(TOP_DIR)/8_cts.odb
 top-groute: $(TOP_DIR)/9_groute.odb
 top-droute: $(TOP_DIR)/10_droute.odb
-top-eco: $(TOP_DIR)/11_eco6.odb
+top-eco: $(TOP_DIR)/11_eco2.odb
 top-finish: $(TOP_DIR)/final.gds
 
 # Clock tree with the slice branch balanced at SS, repair at SS and FF. The
@@ -29,10 +29,20 @@ $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/6_repair.odb $(BUILD)/stamps/top_cts.hash
 	$(call top_backend,8_cts,FLOW_CORNERS="SS FF")
 	@cat $(TOP_DIR)/8_cts_timing.rpt
 
-# global route on M2 to M7, with layers assigned by wire resistance
-STAMP_INPUTS_top_groute := $(TOP_BACKEND) flow/top/9_groute.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+# The extra hold margin of paths that a slice launches, in ps for each
+# corner, over the margin of each repair from global route on. It stands for
+# the error of the slice's timing view and is 0 once the view is right. With
+# the view of the six-round build, which flat timing found 19 to 20 ps
+# optimistic at SS and about 11 ps at FF on these paths, use "SS 20 FF 11".
+TOP_SLICE_HOLD_EXTRA ?= SS 0 FF 0
+
+# global route on M2 to M7, with layers assigned by wire resistance, then
+# setup and hold repair on its wires, with margins from their correlation
+# with the extracted wires
+STAMP_INPUTS_top_groute := $(TOP_BACKEND) flow/top/9_groute.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
+  flow/slice/backend_procs.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
 $(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb $(BUILD)/stamps/top_groute.hash
-	$(call top_backend,9_groute,FLOW_CORNERS="SS FF")
+	$(call top_backend,9_groute,FLOW_CORNERS="SS FF" SLICE_HOLD_EXTRA="$(TOP_SLICE_HOLD_EXTRA)")
 	@cat $(TOP_DIR)/9_groute_timing.rpt
 
 # detailed route, then the extracted parasitics for the ECO
@@ -40,38 +50,28 @@ STAMP_INPUTS_top_droute := $(TOP_BACKEND) flow/top/10_droute.tcl
 $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef &: $(TOP_DIR)/9_groute.odb $(BUILD)/stamps/top_droute.hash
 	$(call top_backend,10_droute,FLOW_CORNERS=SS)
 
-# setup, hold and slew repair on the extracted wires, incremental route
+# Two ECO rounds, each on the extracted wires of the stage before: clock
+# group pads, setup, hold and slew repair, and a route of only the nets that
+# the round changed (flow/top/11_eco.tcl). The second reads the first's
+# layout, extracted here.
 STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
   flow/slice/backend_procs.tcl \
   flow/slice/extract.tcl $(TOP_SDC) \
   $(TOP_VIEW_FILES)
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef $(BUILD)/stamps/top_eco.hash
-	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=1)
+	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=1 SLICE_HOLD_EXTRA="$(TOP_SLICE_HOLD_EXTRA)")
 	@cat $(TOP_DIR)/11_eco_timing.rpt
-
-# Rounds 2 to 6, each on the extracted wires of the round before: the third
-# also checks its changes on global-route wires before the detailed route, the
-# fifth and sixth keep the hold margins of slice-launched paths that flat
-# timing called for (flow/top/11_eco.tcl gives each round's steps).
-# $(1) round, $(2) the database it starts from
-define top_eco_round
-$(TOP_DIR)/11_eco$(1).odb: $(TOP_DIR)/$(2).odb $(BUILD)/stamps/top_eco.hash
+$(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/$(2).odb EXTRACT_TO=$(TOP_DIR)/$(2).spef $(call top_time,extract_$(2)) \
-	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_$(2).log flow/slice/extract.tcl
-	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=$(1),11_eco$(1))
-	@cat $(TOP_DIR)/11_eco$(1)_timing.rpt
-endef
-$(eval $(call top_eco_round,2,11_eco))
-$(eval $(call top_eco_round,3,11_eco2))
-$(eval $(call top_eco_round,4,11_eco3))
-$(eval $(call top_eco_round,5,11_eco4))
-$(eval $(call top_eco_round,6,11_eco5))
+	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco.odb EXTRACT_TO=$(TOP_DIR)/11_eco.spef $(call top_time,extract_11_eco) \
+	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_11_eco.log flow/slice/extract.tcl
+	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=2 SLICE_HOLD_EXTRA="$(TOP_SLICE_HOLD_EXTRA)",11_eco2)
+	@cat $(TOP_DIR)/11_eco2_timing.rpt
 
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
 STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco6.odb \
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco2.odb \
   $(BUILD)/stamps/top_finish.hash
 	$(call top_backend,12_finish,FLOW_CORNERS="SS TT FF")
 	@cat $(TOP_DIR)/12_finish_timing.rpt

@@ -309,3 +309,161 @@ proc pad_slice_launched_hold {margins cell setup_reserve {rounds 3}} {
   }
   return $count
 }
+
+# The extra hold margin of paths that a slice launches, one value a corner,
+# over the margin of the repair that asks. It stands for the error of the
+# slice's timing view, so it is 0 once the view is right. It is set in one
+# place, TOP_SLICE_HOLD_EXTRA in flow/top/backend.mk, and reaches the
+# session as SLICE_HOLD_EXTRA ("SS 0 FF 0"). Before the view was corrected,
+# flat timing found it about 20 ps optimistic at SS and 11 ps at FF on these
+# paths (runs/2026-12-26-eco-round6.rst).
+proc slice_hold_extra {} {
+  set extra {SS 0 FF 0}
+  if {[info exists ::env(SLICE_HOLD_EXTRA)] && [string trim $::env(SLICE_HOLD_EXTRA)] ne ""} {
+    set extra $::env(SLICE_HOLD_EXTRA)
+  }
+  if {[llength $extra] % 2 != 0} {
+    error "SLICE_HOLD_EXTRA wants corner and ps pairs, got '$extra'"
+  }
+  return $extra
+}
+
+# Setup, slew and hold repair shared by the global-route stage and the ECO
+# rounds: setup to SETUP_MARGIN, hold to HOLD_MARGIN with the small HB cells
+# freed for it alone, delay cells where repair_timing leaves a miss, then
+# the slice-launched paths to HOLD_MARGIN plus their extra, and hold cells
+# made smaller where they cost setup. Writes the counts to HANDLE.
+proc repair_margins {setup_margin hold_margin handle} {
+  global asap7_primary_suffix
+  set delay_cell HB1xp67_ASAP7_75t_$asap7_primary_suffix
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  set misses [fix_hold_misses $hold_margin $delay_cell ""]
+  puts $handle "setup margin $setup_margin ps, hold margin $hold_margin ps, delay cells on hold misses $misses"
+  set margins {}
+  set any 0
+  foreach {corner extra} [slice_hold_extra] {
+    lappend margins $corner [expr {$hold_margin + $extra}]
+    if {$extra > 0} {
+      set any 1
+    }
+  }
+  if {$any} {
+    set padded [pad_slice_launched_hold $margins $delay_cell 40]
+    puts $handle "delay cells on slice-launched hold paths under $margins ps: $padded"
+  } else {
+    puts $handle "no extra hold margin on slice-launched paths (SLICE_HOLD_EXTRA [slice_hold_extra])"
+  }
+  trim_hold_cells 40 $hold_margin
+  flush $handle
+}
+
+# Instances and signal and clock nets as they stand, to find what an edit
+# touches: a dict of instance name to master and location, and one of net
+# name to its sorted pins.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc snapshot_insts {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+proc snapshot_nets {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
+# Signal and clock nets whose pins changed, or one of whose cells is new,
+# moved or took another master since the snapshots
+proc changed_nets {before pins_before} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $before $inst_name]} {
+          set touched 1
+          break
+        }
+        set inst [$iterm getInst]
+        if {[dict get $before $inst_name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# Worst path of each endpoint with under 100 ps of slack, for setup at SS
+# and hold at SS and FF, one line each: kind, scene, endpoint, slack, the
+# clock arrival at the endpoint's register (or -), and whether the data
+# path or its launch clock runs through a net in TOUCHED (a dict of names).
+# Comparing two such files around a route shows how far the route moved the
+# paths that it did not touch.
+proc dump_endpoint_slacks {file touched} {
+  set clock_pins [dict create]
+  foreach clock_pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [$clock_pin instance]] $clock_pin
+  }
+  set out [open $file w]
+  foreach {kind scene} {max SS min SS min FF} {
+    foreach path_end [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 100] {
+      set pin [$path_end pin]
+      set through 0
+      foreach path_pin [[$path_end path] pins] {
+        set net [$path_pin net]
+        if {$net ne "NULL" && $net ne "" && [dict exists $touched [get_full_name $net]]} {
+          set through 1
+          break
+        }
+      }
+      set arrival -
+      if {![$pin is_top_level_port]} {
+        set cell_name [get_full_name [$pin instance]]
+        if {[dict exists $clock_pins $cell_name]} {
+          set arrivals [::clock_arrival::at_vertex [lindex [[dict get $clock_pins $cell_name] vertices] 0] rise]
+          foreach clock [dict keys $arrivals] {
+            if {[dict exists $arrivals $clock $scene]} {
+              set arrival [format %.2f [expr {1e12 * [dict get $arrivals $clock $scene]}]]
+            }
+          }
+        }
+      }
+      puts $out [format "%s %s %s %.2f %s %d" $kind $scene [get_full_name $pin] \
+        [get_property $path_end slack] $arrival $through]
+    }
+  }
+  close $out
+}
