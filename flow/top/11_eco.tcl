@@ -23,16 +23,21 @@ set to [dict get {1 11_eco 2 11_eco2} $round]
 set setup_margin 10
 set hold_margin 5
 flow_load $top_build/$from.odb
-read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The estimates before routing miss the detours and layers of the routed
 # wires, and hold at FF read about 30 ps better at global route than on the
 # extracted wires. This round repairs against the extracted ones. One set
-# of extraction rules serves every corner.
+# of extraction rules serves every corner. The constraints come after the
+# wires, as in the finish stage and sign-off: the port budgets count from a
+# reference register that the SDC picks by its clock arrival when it is
+# read, and picked without wires it was another register, whose clock moved
+# with its group's pads; round 1's route then took rpt_ready's paths from
+# +5.5 to -17.1 ps of hold at FF with their own clock unchanged.
 foreach corner $flow_corners {
   read_spef -corner $corner $top_build/$from.spef
 }
+read_constraints
 set handle [open $top_build/${to}_timing.rpt w]
 report_stage $handle "before ECO round $round, extracted"
 report_latencies $handle
