@@ -133,6 +133,8 @@ foreach cell [lsort -unique $slow_drivers] {
 # second pass, 305 and 333 ps); it takes BUFx12f of its own Vt.
 puts $handle "buffers upsized on the extracted wires:"
 puts $handle "  [upsize_weak_buffers 250 12f $handle] in all"
+puts $handle "wires split:"
+puts $handle "  [split_long_wires 280 $handle] in all"
 
 repair_margins $setup_margin $hold_margin $handle
 

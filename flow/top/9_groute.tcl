@@ -90,7 +90,9 @@ set grt_hold_margin 10
 set before [snapshot_insts]
 set clock_upsized [upsize_weak_buffers 250 12f $handle]
 puts $handle "buffers upsized on the global-route wires: $clock_upsized"
-if {$clock_upsized > 0} {
+set wires_split [split_long_wires 280 $handle]
+puts $handle "wires split on the global-route wires: $wires_split"
+if {$clock_upsized + $wires_split > 0} {
   global_route_estimates
 }
 repair_margins $grt_setup_margin $grt_hold_margin $handle

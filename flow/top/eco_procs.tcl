@@ -102,6 +102,40 @@ proc upsize_weak_buffers {slew_limit drive handle} {
   return $count
 }
 
+# A buffer already at the strongest drive can still see more than the limit
+# at a load at the end of a long detour (wire19421 into wire19427 on the
+# reset spine, 440 ps against 320 at the first two-round finish). A buffer
+# of the same drive goes halfway along the wire to that load.
+proc split_long_wires {slew_limit handle} {
+  set count 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ BUFx*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^BUFx(12f|16f)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {$slew <= $slew_limit} {
+        continue
+      }
+      set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      lassign [$inst getLocation] x0 y0
+      lassign [$load_inst getLocation] x1 y1
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -load_pins $load -buffer_name long_wire -net_name long_wire_net
+      set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+      set new_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      $new_inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $new_inst setPlacementStatus PLACED
+      puts $handle [format "  %s -> %s: %.1f ps of slew, %s placed halfway" [$inst getName] \
+        [get_full_name $load] $slew [$new_inst getName]]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Only new, resized and moved cells may move, so the rest keeps its wires.
 # BEFORE holds each instance's master and location at the start of the round.
 proc place_changed_cells {before} {
