@@ -127,6 +127,46 @@ proc fix_output_hold {margin setup_reserve {rounds 8}} {
 }
 trim_hold_cells 40 5
 fix_output_hold 5 15
+
+# Each cell ahead of an output port then takes the size and Vt that leaves
+# the most of both setup at SS and hold at FF. A lone HB3 left qh_data at
+# -15 ps of setup and +19 ps of hold after the reroute, where an HB2 gives
+# +11 and +11: the larger hold cells lose about three times at SS what they
+# give at FF, BUFx2 and HB1 about twice.
+proc balance_output_hold {setup_margin hold_margin} {
+  set options {}
+  foreach vt {R L} {
+    foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
+      lappend options ${name}_ASAP7_75t_$vt
+    }
+  }
+  set changed 0
+  foreach cell [get_cells -quiet port_hold*] {
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set endpoint [[lindex [find_timing_paths -through $output -path_delay max] 0] pin]
+    set original [get_property $cell ref_name]
+    set best $original
+    set best_score [expr {min([get_property $endpoint slack_max] - $setup_margin, \
+      [get_property $endpoint slack_min] - $hold_margin)}]
+    foreach option $options {
+      replace_cell $cell [lindex [get_lib_cells */$option] 0]
+      set score [expr {min([get_property $endpoint slack_max] - $setup_margin, \
+        [get_property $endpoint slack_min] - $hold_margin)}]
+      if {$score > $best_score} {
+        set best $option
+        set best_score $score
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    if {$best ne $original} {
+      incr changed
+      puts [format "output hold cell %s on %s: %s to %s, setup %.1f ps, hold %.1f ps" [get_full_name $cell] \
+        [get_full_name $endpoint] $original $best [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+    }
+  }
+  puts "output hold cells balanced: $changed"
+}
+balance_output_hold 10 3
 report_stage $handle "after repair"
 
 # Clock pins must stay under 60 ps of slew at TT, which is about 75 ps at
