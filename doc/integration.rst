@@ -409,10 +409,10 @@ from the mean register arrival, so that latency moves no budget.
      - SS
      - TT
      - FF
-   * - source latency at the pin in the slice constraint set, functional mode
-     - 150
-     - 110
-     - 90
+   * - source latency at the pin in the slice constraint set, both modes
+     - 377
+     - 298
+     - 254
    * - insertion delay, timing view (the early feed the top must give)
      - 311.8
      - 232.3
@@ -430,9 +430,9 @@ from the mean register arrival, so that latency moves no budget.
      - 3.5
      - -1.6
 
-The pin latency in the constraint set was set before the top's tree was built,
-and the arrival measured at the pins is 2.5 to 2.8 times that. The shift-mode
-constraint set gives the pin no latency. Clock-pin slew at the slice pins reads
+The pin latency in the constraint set is the mean arrival at the eight pins
+measured at the top's finish after ECO round 6, rounded to 1 ps. The pins spread
+by about 40 ps at SS around it. Clock-pin slew at the slice pins reads
 up to 77.5 ps at SS in the top (``u_slice1/clk``, top finish after ECO round 6).
 
 Port budgets
@@ -446,11 +446,15 @@ The derivation is in the specification (Slice port budgets), and the table of
 every port against flat timing in all eight places is in the slice port budget
 table document.
 
-The budgets are being revised from the fifth flat run, so this whole table will
-be replaced after the rebuild. The margins are the worst over the eight
-instances, setup at SS and hold at SS and FF.
+The budgets below are the revised ones, the same in both modes except for
+``scan_in``. A negative minimum output delay means that the slice holds the
+output that long past its mean early clock arrival, with its own delay cells
+at the port, so that the top's capture flops, which see the clock later than
+the slice's registers, keep their hold time. Their margins against flat timing
+come from the first flat run on both levels rebuilt with these budgets, in the
+slice port budget table document.
 
-.. list-table:: Slice port budgets outside the slice, functional mode, ps (constraints/urr_slice_func.sdc before the rebudget, margins from the fifth flat run)
+.. list-table:: Slice port budgets outside the slice, ps (the slice constraint set)
    :header-rows: 1
 
    * - interface
@@ -458,128 +462,89 @@ instances, setup at SS and hold at SS and FF.
      - direction
      - max
      - min
-     - setup margin
-     - hold margin
    * - events
      - ``eva_*``, ``evb_*``
      - in
      - 750
      - 20
-     - +17.3
-     - +17.7
-   * - event credit
+   * - events
      - ``ev_credit``
      - out
-     - 700
-     - 0
-     - +55.3
-     - -52.4
+     - 665
+     - -70
    * - notices
-     - ``qh_valid``, ``qh_data``
-     - out
-     - 700
-     - 0
-     - -82.0
-     - -70.9
-   * - notice credit
      - ``qh_credit``
      - in
-     - 750
-     - 20
-     - +115.2
-     - +68.9
-   * - reset, tick
-     - ``rst_n``, ``tick``
-     - in
-     - 750
-     - 20
-     - +78.2
-     - +99.1
-   * - linked commands out
-     - ``lko_valid``, ``lko_data``
+     - 655
+     - 70
+   * - notices
+     - ``qh_valid``
      - out
-     - 700
-     - 0
-     - +105.4
-     - -60.8
-   * - linked-command credit in
-     - ``lko_credit``
-     - in
-     - 750
-     - 20
-     - +297.0
-     - +38.4
-   * - linked commands in
-     - ``lki_valid``, ``lki_data``
-     - in
-     - 750
-     - 20
-     - +280.8
-     - +25.9
-   * - linked-command credit out
-     - ``lki_credit``
+     - 800
+     - -10
+   * - notices
+     - ``qh_data``
      - out
-     - 700
-     - 0
-     - +205.5
-     - +22.5
+     - 715
+     - -90
+   * - linked commands
+     - ``lko_credit``, ``lki_valid``, ``lki_data``
+     - in
+     - 490
+     - 25
+   * - linked commands
+     - ``lko_valid``, ``lko_data``, ``lki_credit``
+     - out
+     - 615
+     - -80
    * - limit write
      - ``lw_valid``, ``lw_data``
      - in
-     - 750
-     - 20
-     - +168.9
-     - +65.4
-   * - limit write done, ready
+     - 600
+     - 65
+   * - limit write
      - ``lw_done``, ``ready``
      - out
-     - 700
-     - 0
-     - +14.7
-     - +0.2
+     - 705
+     - -20
+   * - reports
+     - ``rpt_credit``
+     - in
+     - 230
+     - 35
    * - reports
      - ``rpt_valid``, ``rpt_last``, ``rpt_data``
      - out
-     - 700
-     - 0
-     - +302.9
-     - -104.0
-   * - report credit
-     - ``rpt_credit``
+     - 415
+     - -125
+   * - time base and reset
+     - ``tick``, ``rst_n``
      - in
-     - 750
-     - 20
-     - +538.9
-     - +36.7
+     - 690
+     - 100
    * - scan, functional mode
-     - ``scan_in``, ``scan_out``
-     - in, out
-     - 750, 700
-     - 20, 0
-     - -16.1, +144.4
-     - +74.4, -72.3
+     - ``scan_in``
+     - in
+     - 785
+     - 75
    * - scan, shift mode
-     - ``scan_in``, ``scan_out``
-     - in, out
-     - 3,000
-     - 20, 0
-     - -309.2, +2,444.4
-     - +72.9, -72.3
+     - ``scan_in``
+     - in
+     - 3,330
+     - 75
+   * - scan
+     - ``scan_out``
+     - out
+     - 575
+     - -90
    * - scan enable
      - ``scan_en``
      - in
      - 0
      - 0
-     - held
-     - held
 
 ``clk`` has no budget. Every port is driven by a BUFx4 and loads 10 fF in the
-constraints. The slice signs off against these budgets (slice sign-off: setup
-+12.4 ps at SS, hold +7.8 ps at FF, port registers within 40.9 ps of the mean
-arrival against 50 ps). A negative margin means that the top's side of the path
-takes more than its budget in flat timing. The flat run still passes every setup
-and hold slack, since the slice's side of those paths leaves more than its
-share.
+constraints.
 
 Scan and reset
 ~~~~~~~~~~~~~~
