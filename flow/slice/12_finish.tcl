@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common openroad.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 set out_dir $::env(SLICE_BUILD)
-flow_load $out_dir/11_eco.odb
+flow_load $out_dir/11_vt.odb
 
 # Plain filler only. Decap cells placed after routing can break spacing to
 # the wires, and the taps stay where the floorplan put them. The placer

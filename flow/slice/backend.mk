@@ -39,6 +39,12 @@ $(SLICE)/11_eco.odb: $(SLICE)/10_droute.odb $(BUILD)/stamps/slice_eco.hash
 	$(call slice_openroad,11_eco,FLOW_CORNERS="SS FF" URR_CORNER=SS)
 	@cat $(SLICE)/reports/11_eco_timing.rpt
 
+# Vt swaps on the routed database where an output is left short of setup
+STAMP_INPUTS_slice_vt := $(SLICE_COMMON) flow/slice/extract.tcl flow/slice/11_vt.tcl $(SLICE_SDC)
+$(SLICE)/11_vt.odb: $(SLICE)/11_eco.odb $(BUILD)/stamps/slice_vt.hash
+	$(call slice_openroad,extract,EXTRACT_FROM=$(SLICE)/11_eco.odb EXTRACT_TO=$(SLICE)/11_eco.spef)
+	$(call slice_openroad,11_vt,FLOW_CORNERS="SS FF" URR_CORNER=SS)
+
 slice-finish: $(SLICE)/final.gds
 
 # The fakeram macros come with no layout, so they stay empty cells in the
@@ -51,7 +57,7 @@ SLICE_STREAM_GDS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(v
 
 STAMP_INPUTS_slice_finish := $(SLICE_COMMON) flow/slice/12_finish.tcl flow/slice/stream_gds.py
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.gds &: \
-  $(SLICE)/11_eco.odb $(BUILD)/stamps/slice_finish.hash
+  $(SLICE)/11_vt.odb $(BUILD)/stamps/slice_finish.hash
 	$(call slice_openroad,12_finish)
 	$(call slice_time,12_stream) klayout -zz -r flow/slice/stream_gds.py \
 	  -rd tech=$(SLICE_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(SLICE_STREAM_LEFS)" \

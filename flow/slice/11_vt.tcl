@@ -1,0 +1,95 @@
+# Slice Vt swaps on the routed database for outputs left short of setup
+
+source [file join [file dirname [info script]] .. common openroad.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir $::env(SLICE_BUILD)
+flow_load $out_dir/11_eco.odb
+set ::clock_tree_built 1
+flow_read_sdc $::env(SLICE_SDC)
+flow_derate
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/11_eco.spef
+}
+set block [ord::get_db_block]
+
+# The cells between a port register and its output pin, from the register
+proc output_chain {port_name} {
+  global block
+  set chain {}
+  set net [[$block findBTerm $port_name] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [regexp {^(SDF|DFF|ASYNC)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $chain
+}
+
+# The notice data outputs have a window of about 30 ps between setup at SS
+# and hold at FF, and the ECO's reroute moved their setup by up to 17 ps
+# after the ECO had balanced them (qh_data[2] -7.4 ps at sign-off). A faster
+# Vt on the cells between the port register and the pin gives setup back at
+# about twice the hold it takes. Every flavour has the same footprint, so
+# the routing stands.
+set setup_margin 10.0
+set hold_margin 5.0
+set faster [dict create R {L SL} L {SL} SL {}]
+set swapped 0
+foreach pin [sta::endpoints] {
+  if {![$pin is_top_level_port] || [get_property $pin slack_max] >= $setup_margin} {
+    continue
+  }
+  set name [get_full_name $pin]
+  foreach inst [output_chain $name] {
+    if {[get_property $pin slack_max] >= $setup_margin} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    foreach option [dict get $faster $vt] {
+      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_$option] 0]
+      if {[get_property $pin slack_min] < $hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      set master ${base}_ASAP7_75t_$option
+      incr swapped
+      puts [format "%s on %s: %s, setup %.1f ps, hold %.1f ps" [$inst getName] $name $master \
+        [get_property $pin slack_max] [get_property $pin slack_min]]
+      if {[get_property $pin slack_max] >= $setup_margin} {
+        break
+      }
+    }
+  }
+  if {[get_property $pin slack_max] < $setup_margin} {
+    puts [format "setup left at %.1f ps on %s" [get_property $pin slack_max] $name]
+  }
+}
+puts "Vt swaps: $swapped"
+foreach corner $flow_corners {
+  puts [format "%s worst setup %.1f ps, worst hold %.1f ps" $corner [sta::worst_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner]]
+}
+
+write_db $out_dir/11_vt.odb
