@@ -92,4 +92,71 @@ foreach corner $flow_corners {
     [sta::worst_slack -min -scene $corner]]
 }
 
+# Input ports left without a buffer
+#
+# Setup repair in the rebuild on the revised budgets took out the buffers of
+# two scan inputs, which then drove a scan flop's SI straight from the pin,
+# and sign-off wants a buffer at every port that switches. Each gets a
+# buffer beside its pin again, and only its nets are routed.
+set_routing_layers -signal $slice_min_layer-$slice_max_layer -clock $slice_clock_min_layer-$slice_max_layer
+global_route -start_incremental
+set new_buffers {}
+set changed_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set load_pins {}
+  foreach iterm $loads {
+    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $load_pins -buffer_name port_input \
+    -net_name port_input_net
+  set buffer [[lindex $loads 0] getNet]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  set pin_box [$bterm getBBox]
+  $inst setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2000}]
+  $inst setPlacementStatus PLACED
+  lappend new_buffers $inst
+  lappend changed_nets $net $buffer
+  puts "input buffer [$inst getName] for [$bterm getName]"
+}
+if {[llength $new_buffers] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {60 30}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $new_buffers] > 0} {
+  detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  if {![design_is_routed] || $violations > 0} {
+    error "input buffers: $violations router violations or nets left unrouted"
+  }
+}
+puts "input buffers added: [llength $new_buffers]"
+
 write_db $out_dir/11_vt.odb
