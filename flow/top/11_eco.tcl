@@ -141,7 +141,6 @@ repair_margins $setup_margin $hold_margin $handle
 # repair_design in the repair can leave a small buffer on a long wire
 # (wire24687, a BUFx2, gave wire19427/A 440 ps at the first two-round finish)
 puts $handle "buffers upsized after the repair: [upsize_weak_buffers 250 12f $handle]"
-puts $handle "wires split after the repair: [split_long_wires 280 $handle]"
 
 report_stage $handle "after repair, before routing"
 set means {}

@@ -90,17 +90,16 @@ set grt_hold_margin 10
 set before [snapshot_insts]
 set clock_upsized [upsize_weak_buffers 250 12f $handle]
 puts $handle "buffers upsized on the global-route wires: $clock_upsized"
-set wires_split [split_long_wires 280 $handle]
-puts $handle "wires split on the global-route wires: $wires_split"
-if {$clock_upsized + $wires_split > 0} {
+if {$clock_upsized > 0} {
   global_route_estimates
 }
 repair_margins $grt_setup_margin $grt_hold_margin $handle
 
 # repair_design in the repair can leave a small buffer on a long wire
-# (wire24687, a BUFx2, gave wire19427/A 440 ps at the first two-round finish)
+# (wire24687, a BUFx2, gave wire19427/A 440 ps at the first two-round finish).
+# Wires are split only in the ECO rounds: a buffer inserted on global-route
+# estimates stops the timer (EST-0104).
 puts $handle "buffers upsized after the repair: [upsize_weak_buffers 250 12f $handle]"
-puts $handle "wires split after the repair: [split_long_wires 280 $handle]"
 report_stage $handle "after repair, before legalization"
 flush $handle
 
