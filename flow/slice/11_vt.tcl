@@ -108,7 +108,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   set load_pins {}
