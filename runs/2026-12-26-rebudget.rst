@@ -84,12 +84,29 @@ It took three tries of the ECO stage:
      - see below
      - 
 
-On the second try's final database, balancing the same cells moved the worst
-setup at SS from -15.1 to +3.0 ps with hold at FF unchanged at +5.3 ps (a
-read of the extracted database, not a new layout). The notice data have the
-narrowest window of any output: 715 ps outside for setup and -90 ps for hold,
-which one value at every corner turns into 100 ps after the mean early arrival
-at FF.
+The third try's ECO repaired to +14.2 ps of setup at SS and +5.1 ps of hold at
+FF, and routed clean. Its whole sign-off (stopped once the timing checks had
+reported, ``build/slice_signoff_try1``) failed two checks: slack, on
+``qh_data[2]`` at -7.0 ps and ``qh_data[5]`` at -2.2 ps of setup at SS, since
+the ECO's reroute moved the balanced notice data by up to 17 ps; and
+electrical, since ``scan_in[0]`` and ``scan_in[3]`` drove a scan flop's SI
+straight from the pin, their buffers having been taken out by setup repair
+(``Removed N buffers`` appears in the repair logs of placement, clock tree and
+global route). The notice data have the narrowest window of any output: 715
+ps outside for setup and -90 ps for hold, which one value at every corner
+turns into 100 ps after the mean early arrival at FF.
+
+A new stage on the routed database, ``11_vt``, mends both without a full
+reroute. It swaps the cells between a port register and its output pin to a
+faster Vt, one at a time from the register, until setup reaches 10 ps while
+hold keeps 5 ps, and it puts a buffer beside each input pin whose only load
+is not a buffer or hold cell, routing only those nets. On the third try's
+database it made 12 swaps (``qh_data[2]``: the inverter from RVT to SLVT gave
+setup -7.4 to +18.1 ps and hold +18.2 to +12.4 ps) and left +11.1 ps of setup
+at SS and +5.8 ps of hold at FF before the two buffers. Its first version took
+a port whose one load is a hold cell for unbuffered and added 29 buffers; it
+was stopped during its route and corrected, since sign-off counts hold cells
+as buffers.
 
 Not done
 --------

@@ -105,10 +105,11 @@ inputs changes.
 | `make slice-place`, `make slice-repair` | slice synthesis, floorplan, power grid, scan, placement, placement repair |
 | `make slice-abstract` | slice LEF and one Liberty view per corner for the top |
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
-| `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
-| `make top-finish` | top clock tree, routing, six ECO rounds on extracted wires, fill and the assembled subsystem GDS, on the slice views |
+| `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps and port buffers on the routed database, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
+| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, fill and the assembled subsystem GDS, on the slice views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode (`build/slice_signoff`, `build/top_signoff`), then flat timing, the scan and four-state simulations and the flat IR sum |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
+| `make view-check` | the top timed through the slice's views against flat timing at SS, TT and FF, by port group (`make view-check-cases` shows it failing on a view of the wrong corner) |
 | `make checks`, `make ir-sum` | scan shift through every chain of both final netlists, the four-state reset simulation, the flat IR-drop sum; `make checks-cases` and `make flat-timing-cases` show each check failing on its bad inputs |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (`doc/integration.rst`, Hand-off folder) |
 | `make model` | the Murphi protocol models (needs rumur; not part of CI) |
