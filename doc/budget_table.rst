@@ -615,6 +615,72 @@ left out), they are within 1 ps of the fourth run's.
      - -41.0
      - u_slice7
 
+Sixth run
+---------
+
+The sixth run (2026-12-26) timed the slice rebuilt on the revised budgets
+(runs/2026-12-26-rebudget.rst) with the top of ECO round 6, which was built on
+the previous slice's views. It checks the slice's side of the new budgets
+against the unchanged top. It is not the after column of the rebudget, which
+needs the top rebuilt on the new slice too. The four sessions were run
+directly with the commands of ``make flat-timing`` (5.5 minutes each, two at a
+time on two threads), and the table with the fifth run as its before column.
+
+.. list-table:: Worst flat slack, sixth run (ps)
+   :header-rows: 1
+
+   * - mode
+     - check
+     - corner
+     - worst slack
+     - total negative slack
+     - failing endpoints
+   * - func
+     - setup
+     - SS
+     - -17.9
+     - -46.6
+     - 4
+   * - func
+     - hold
+     - SS
+     - +18.5
+     - 0
+     - 0
+   * - func
+     - hold
+     - FF
+     - +4.8
+     - 0
+     - 0
+   * - shift
+     - setup
+     - SS
+     - +497.4
+     - 0
+     - 0
+   * - shift
+     - hold
+     - SS
+     - +12.1
+     - 0
+     - 0
+   * - shift
+     - hold
+     - FF
+     - +3.7
+     - 0
+     - 0
+
+Every port row has a margin of zero or more under the revised budgets except
+one: ``evb_data`` setup at ``u_slice3/evb_data[19]``, whose input arrives
+785.7 ps after the mean late clock arrival against a budget of 750 ps (-35.7
+ps). Its paths are the four setup misses. The top's side of that path was
+repaired against the previous slice's view, which gave the input more time
+inside the slice. The other hold rows that failed in the fifth run now pass
+with 21 to 26 ps (``ev_credit``, ``lko_data``, ``qh_data``, ``rpt_data``,
+``scan_out``).
+
 Rebudget
 --------
 
