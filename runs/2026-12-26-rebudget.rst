@@ -108,11 +108,65 @@ a port whose one load is a hold cell for unbuffered and added 29 buffers; it
 was stopped during its route and corrected, since sign-off counts hold cells
 as buffers.
 
+Sign-off
+--------
+
+The whole sign-off of the slice from ``11_vt`` (``build/slice_signoff``,
+recorded in ``runs/signoff.csv``) passes::
+
+    PASS  slack        36 of 36 items passed, 516 s
+    PASS  electrical   13 of 13 items passed, 513 s
+    PASS  mutants      2 of 2 items passed, 1368 s
+    SIGNOFF PASS urr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Slice sign-off before and after the rebudget
+   :header-rows: 1
+
+   * - figure
+     - second pass (old budgets)
+     - rebuilt (revised budgets)
+   * - setup, SS (ps)
+     - +12.4
+     - +11.5
+   * - hold, FF (ps)
+     - +7.8
+     - +6.2
+   * - port registers from the mean (ps)
+     - 40.9
+     - 35.6
+   * - clock-pin slew, TT (ps)
+     - 36.1
+     - 49.8
+   * - cells placed
+     - 53,206
+     - 53,420
+   * - IR drop
+     - 0.18%
+     - 0.17%
+   * - power (mW)
+     - 70.4
+     - 70.4
+
+The sixth flat run put the rebuilt slice beside the top of ECO round 6 (Slice
+port budget table, Sixth run). Every hold slack passes (+18.5 ps at SS, +4.8 ps
+at FF) and every port row meets its revised budget except ``evb_data`` setup at
+``u_slice3/evb_data[19]`` (-35.7 ps), whose four paths miss setup at SS by up
+to 17.9 ps. That top was repaired against the previous slice's view.
+
 Not done
 --------
 
 - The top was not rebuilt on the new slice in this record's time, so the flat
-  run on the revised budgets (the budget table's after columns) is open.
+  run on the revised budgets with both levels rebuilt (the budget table's after
+  columns) is open. A top rebuild from the clock tree on the new slice views
+  was started with the two-round flow and had not finished.
+- The flat table reads an output's required time at the cell that drives the
+  slice pin. The view check found that such a reading can differ from the
+  worst path through the cell by up to 60 ps, so the output hold figures of the
+  table are less certain than its slacks, which come from whole paths.
+- The port buffers of two scan inputs were taken out by setup repair before
+  the routed-database stage put them back. The repair stages do not protect
+  port buffers.
 - A budget for each corner would fit the output hold rows better: the FF
   figures were -23 to -53 ps against -52 to -104 ps at SS. The flow reads one
   constraint set for both corners of a session, so that needs a scene per

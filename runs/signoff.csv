@@ -16,15 +16,15 @@ condor_urr,synth_cells,17326
 condor_urr,timed_endpoints,28408
 condor_urr,wire_length_um,534760
 urr_slice,bench_hot_events_per_kcycle,1000
-urr_slice,cell_area_um2,8096.76
+urr_slice,cell_area_um2,8113.99
 urr_slice,core_area_um2,31614.4
 urr_slice,die_area_um2,31738.6
 urr_slice,excepted_endpoints,0
 urr_slice,exceptions,2
-urr_slice,hold_slack_ns,0.00776
+urr_slice,hold_slack_ns,0.006155
 urr_slice,period_ns,1
-urr_slice,power_mw,70.38
-urr_slice,setup_slack_ns,0.012442
+urr_slice,power_mw,70.3552
+urr_slice,setup_slack_ns,0.011494
 urr_slice,synth_cells,38941
 urr_slice,timed_endpoints,41642
-urr_slice,wire_length_um,503767
+urr_slice,wire_length_um,509575

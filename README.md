@@ -19,32 +19,32 @@ are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +12.4 ps, top +7.1 ps, flat +5.6 ps | slice sign-off, top sign-off, flat run |
-| hold at SS, TT and FF | 10 ps uncertainty | slice +7.8 ps (FF); top +18.6 / +14.6 / +2.5 ps at SS / TT / FF; flat +3.7 ps at SS, +2.9 ps at FF | slice sign-off, top sign-off, flat run |
-| clock-pin slew at TT | at most 60 ps | slice 36.1 ps, top 37.8 ps | slice sign-off, top sign-off |
-| port registers from the mean clock arrival | at most 50 ps | slice 40.9 ps, top 41.5 ps (SS) | slice sign-off, top sign-off |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +11.5 ps, top +7.1 ps, flat -17.9 ps (4 endpoints) | slice sign-off, top sign-off, flat run |
+| hold at SS, TT and FF | 10 ps uncertainty | slice +14.8 / +10.7 / +6.2 ps at SS / TT / FF; top +18.6 / +14.6 / +2.5 ps; flat +18.5 ps at SS, +4.8 ps at FF | slice sign-off, top sign-off, flat run |
+| clock-pin slew at TT | at most 60 ps | slice 49.8 ps, top 37.8 ps | slice sign-off, top sign-off |
+| port registers from the mean clock arrival | at most 50 ps | slice 35.6 ps, top 41.5 ps (SS) | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
 | event to quota-hold notice | at most 12 cycles | 10 cycles | top sign-off (bench run `latency`) |
-| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,206 in the final layout | slice sign-off |
+| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,420 in the final layout | slice sign-off |
 | cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 30,109 in the final layout | top sign-off |
 | die area | slice at most 32,000 um2, top at most 366,000 um2 | slice 31,738.6 um2, top 364,585 um2 | slice sign-off, top sign-off |
-| slice utilization | 53% | 53.7% at floorplan, 61.5% in the final layout | slice sign-off |
+| slice utilization | 53% | 53.7% at floorplan, 61.6% in the final layout | slice sign-off |
 | channels between slices | at most 12 um | 11.88 um | layout of the top sign-off |
 | SLVT share | at most 32% per level | slice 5.0%, top 2.1% | own checks |
-| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.18%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, own checks |
+| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.17%, top 1.89%, flat 2.06% VDD and 1.94% VSS on the previous slice (estimates) | slice sign-off, top sign-off, own checks |
 | DRC and LVS | clean | both clean, DRC on the command's sample of windows (top 738 of 3,686) | slice sign-off, top sign-off |
-| one slice constraint set in eight places | flat timing passes | every judged slack passes, 18 port budget findings fail | flat run |
+| one slice constraint set in eight places | flat timing passes | on the revised budgets every port row passes but `evb_data` setup (-35.7 ps); four setup misses at SS on those paths | flat run |
 | scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices | own checks |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 (25 without the extra bench) and 20 of 20, top 28 of 30 and 18 of 20 | slice sign-off, top sign-off |
 | power at TT | | 567.9 mW on the workload (estimate) | top sign-off |
 
 | run | what it is | record |
 |---|---|---|
-| slice sign-off | whole sign-off of the slice of the second back-end pass, both modes, SIGNOFF PASS | `runs/2026-12-26-eco-round6.rst` |
-| top sign-off | whole sign-off of the top after ECO round 6, both modes, SIGNOFF PASS | `runs/2026-12-26-eco-round6.rst` |
-| flat run | fifth run of `make flat-timing` on both layouts | `doc/budget_table.rst` (Fifth run) |
-| own checks | `make vt-final ir-sum checks` on both layouts | `runs/2026-12-26-eco-round6.rst` |
+| slice sign-off | whole sign-off of the slice rebuilt on the revised port budgets, both modes, SIGNOFF PASS (flow of commit `990a6ea`) | `runs/2026-12-26-rebudget.rst` |
+| top sign-off | whole sign-off of the top after ECO round 6 on the previous slice, both modes, SIGNOFF PASS | `runs/2026-12-26-eco-round6.rst` |
+| flat run | sixth flat run: the rebuilt slice with the top of ECO round 6 | `doc/budget_table.rst` (Sixth run) |
+| own checks | `make vt-final ir-sum checks` on the previous slice and the top of ECO round 6 | `runs/2026-12-26-eco-round6.rst` |
 
 The cell counts are far over the estimates of the requirements, and the plan was
 corrected after the first synthesis. The Size section of the specification
@@ -52,34 +52,37 @@ shows where the flops go. Every level stays under its ceiling.
 
 ## Status
 
-The figures above come from the layouts of record: the slice built with the
-flow of commit `313e406` and the top after ECO round 6 with the flow of commit
-`97a175e`. The RTL is frozen at commit `28da7f9`, and a later RTL change needs a
-reason from a report, a review or a failing test.
+The slice figures above come from the slice rebuilt on the revised port budgets
+with the flow of commit `990a6ea`. The top figures come from the top after ECO
+round 6 with the flow of commit `97a175e`, built on the previous slice. The RTL
+is frozen at commit `28da7f9`, and a later RTL change needs a reason from a
+report, a review or a failing test.
 
-Closed: both levels have SIGNOFF PASS in both modes (`func`, `shift`), and the
-project's own checks pass on the same layouts. A miss would stand in
-`signoff/pending` with its figure, and the file is empty. The top's DRC ran on
-738 of its 3,686 windows, the sign-off command's own sample.
+Closed: the slice has SIGNOFF PASS in both modes on the revised budgets
+(`runs/2026-12-26-rebudget.rst`). The top after ECO round 6 has SIGNOFF PASS
+on the previous slice. `signoff/pending` is empty. The top's DRC ran on 738 of
+its 3,686 windows, the sign-off command's own sample.
 
 Open:
 
-- Flat timing fails on 18 port budget findings, because the slice port budgets
-  have not been revised from the flat table yet. Both levels will be rebuilt on
+- The top has not been rebuilt and signed off on the rebuilt slice, so the
+  subsystem is not signed off. The flat run of the rebuilt slice with the old
+  top misses setup by 17.9 ps at SS on `u_slice3/evb_data[19]`, whose top side
+  was repaired against the previous slice's view; every other port row meets
   the revised budgets.
-- The slice's timing view reads the paths that a slice launches 19 to 20 ps
-  better for hold at SS than flat timing does. The top's sixth ECO round allows
-  for it with a hold margin of 28 ps at SS on those paths.
-- A complete `make signoff` from a clean checkout with the current flow has not
-  run end to end. A clean checkout builds the slice with an ECO setup margin of
-  20 ps, while the slice of record was made with 5 ps
-  (`runs/2026-12-26-clean-make-signoff.rst`, `runs/2026-12-26-eco-round6.rst`).
+- The top's flow now has two ECO rounds that reroute only the nets they change
+  (`runs/2026-12-26-top-closure-flow.rst`), and the slice's timing view agrees
+  with flat timing within 3 ps on 63 of 84 figures, 7.1 ps at worst
+  (`runs/2026-12-26-slice-view.rst`). Neither has been through a whole top
+  sign-off.
+- A complete `make signoff` from a clean checkout has not run end to end.
 - The slice's mutant draw catches 26 of 30 against a bar of 26 only with the
   slice bench's `wrap` run, which stands as an extra bench (`[[extra_bench]]`
   in `signoff/urr_slice.toml`) because its 9.2 million cycles are too many for
-  the gate-level repeats of the main runs. A release run (`signoff run
-  --release`) does not count an extra bench, and the main runs alone catch 25
-  of 30, under the bar. The four survivors change no output that stimulus
+  the gate-level repeats of the main runs. No shorter run reaches the seconds
+  WRAP through the ports, and a bench may not preset the counter SRAM, so a
+  release run (`signoff run --release`), which counts only the main runs, reads
+  25 of 30 and fails. The four other survivors change no output that stimulus
   within the interface can reach:
 
 | survivor | why no output changes |
