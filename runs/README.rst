@@ -239,6 +239,36 @@ estimate. Area is the die.
      - 0
      - 364,585
      - 2026-12-26-eco-round6
+   * - two-round top flow from the six-round build's clock tree (previous slice views)
+     - top
+     - GDS (finish report, no sign-off)
+     - +8.4
+     - 0
+     - +5.3 (+6.8 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-26-top-closure-flow
+   * - slice on the revised port budgets, ECO with output delay cells, ``11_vt``
+     - slice
+     - sign-off, both modes: PASS
+     - +11.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-26-rebudget
+   * - sixth flat run, rebuilt slice with the top of ECO round 6
+     - both
+     - flat timing: FAIL (3 findings)
+     - -17.9
+     - -46.6
+     - +4.8 (+18.5 at SS)
+     -
+     -
+     -
+     - doc/budget_table.rst
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from
