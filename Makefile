@@ -72,6 +72,10 @@ ci-vt: $(BUILD)/slice/1_synth.v $(BUILD)/top/1_synth.v
 # which reads its report.
 .PHONY: signoff signoff-slice signoff-top signoff-own
 
+# The release bars by default: an open item fails. RELEASE=0 gives a working run.
+RELEASE ?= 1
+SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: signoff-slice signoff-top signoff-own
 	@failed=0; for step in slice_signoff top_signoff own_checks; do \
 	  status=$$(cat $(BUILD)/$$step.status 2>/dev/null || echo missing); \
@@ -79,11 +83,11 @@ signoff: signoff-slice signoff-top signoff-own
 	done; test $$failed = 0
 
 signoff-slice: $(BUILD)/slice/final.gds $(SLICE_VIEWS)
-	signoff run signoff/urr_slice.toml -j $(THREADS) --record --out $(BUILD)/slice_signoff; \
+	signoff run signoff/urr_slice.toml $(SIGNOFF_BARS) -j $(THREADS) --record --out $(BUILD)/slice_signoff; \
 	  echo $$? > $(BUILD)/slice_signoff.status
 
 signoff-top: signoff-slice $(TOP_DIR)/final.gds
-	signoff run signoff/condor_urr.toml -j $(THREADS) --record --out $(BUILD)/top_signoff; \
+	signoff run signoff/condor_urr.toml $(SIGNOFF_BARS) -j $(THREADS) --record --out $(BUILD)/top_signoff; \
 	  echo $$? > $(BUILD)/top_signoff.status
 
 signoff-own: signoff-top

@@ -183,7 +183,10 @@ puts $handle_nets [join [lsort [dict keys $touched_names]] \n]
 close $handle_nets
 puts "nets changed by the repair: [llength $touched], wires removed: $cleared"
 
-global_route -end_incremental -congestion_report_file $top_build/${to}_congestion.rpt
+# The flags of the stage's first global route: global_route sets them anew
+# on every call (9_groute.tcl).
+global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
+  -congestion_report_file $top_build/${to}_congestion.rpt
 set route_start [clock seconds]
 set route_mode incremental
 set violations 0

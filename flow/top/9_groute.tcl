@@ -108,7 +108,13 @@ flush $handle
 global_route -start_incremental
 place_changed_cells $before
 connect_supplies
-global_route -end_incremental -congestion_report_file $report_dir/9_groute_congestion_repair.rpt
+# global_route sets its resistance-aware mode anew on every call, so the
+# incremental route repeats the flags of the first: without them, the nets
+# of repair_design's buffers on the spine went on M2 and M3 over 100 to 230
+# um and the worst setup path read -136 ps at SS after legalization, against
+# +15 ps before it.
+global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
+  -congestion_report_file $report_dir/9_groute_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 report_stage $handle "after repair, on global-route wires"
