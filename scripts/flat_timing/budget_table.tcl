@@ -461,7 +461,10 @@ set before {}
 set after {}
 if {[info exists ::env(FLAT_BEFORE)] && $::env(FLAT_BEFORE) ne {}} {
   set lines [read_lines $::env(FLAT_BEFORE)]
-  foreach line [lrange $lines 1 end] {
+  foreach line $lines {
+    if {[string match "#*" $line] || [string match "mode,*" $line] || $line eq {}} {
+      continue
+    }
     lassign [split $line ,] mode port direction check budget figure instance bit margin
     dict set before $mode $port $check [dict create budget $budget figure $figure instance $instance margin $margin]
   }

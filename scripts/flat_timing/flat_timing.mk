@@ -8,8 +8,9 @@ FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/top/final.spef
 # ASAP7 has one set of extraction rules, so one slice SPEF serves every corner
 FLAT_SLICE_SPEF ?= $(BUILD)/slice/views/urr_slice_SS.spef
-# an earlier budget_table.csv, to fill the table's before column
-FLAT_TIMING_BEFORE ?=
+# an earlier budget_table.csv, to fill the table's before column: by default the
+# fifth flat run's, on which the slice port budgets were revised
+FLAT_TIMING_BEFORE ?= runs/flat_timing_run5_budget_table.csv
 
 # setup and hold at SS, hold at FF, in both modes. Hold at SS is judged too,
 # since the slice's timing view reads slice-launched hold paths 19 to 20 ps
