@@ -525,8 +525,10 @@ Limit write
 ~~~~~~~~~~~
 
 The top sends one limit write at a time, to one slice, as seven beats in
-consecutive cycles with ``lw_valid`` high. The slice answers with a one-cycle
-``lw_done`` when the write has issued into its bank.
+consecutive cycles with ``lw_valid`` high. The slice counts a beat in each cycle
+with ``lw_valid`` high and ignores ``lw_data`` in the others, so it also takes a
+write whose beats are separated by idle cycles. The slice answers with a
+one-cycle ``lw_done`` when the write has issued into its bank.
 
 .. list-table::
    :header-rows: 1
