@@ -130,6 +130,8 @@ module urr_slice_tb;
 
   // limit writes
   bit [31:0] write_beats [$];
+  int write_gap_beat;
+  int write_gap_cycles;
   int write_rule;
   bit write_clear;
   bit [127:0] write_limit;
@@ -203,6 +205,7 @@ module urr_slice_tb;
     report_return.delete();
     link_in_queue.delete();
     write_beats.delete();
+    write_gap_cycles = 0;
     write_pending = 1'b0;
     beat0_held = 1'b0;
     tick_request = 0;
@@ -400,6 +403,10 @@ module urr_slice_tb;
     lw_valid = 1'b0;
     lw_data = $urandom;
     if (!judging || in_reset || write_beats.size() == 0) return;
+    if (write_gap_cycles > 0 && write_beats.size() == 7 - write_gap_beat) begin
+      write_gap_cycles--;
+      return;
+    end
     lw_valid = 1'b1;
     lw_data = write_beats.pop_front();
     if (write_beats.size() == 0) write_last_beat = cycle + 1;
@@ -476,9 +483,12 @@ module urr_slice_tb;
     event_queue.push_back(item);
   endtask
 
-  // seven beats in consecutive cycles; the model takes the write at lw_done
+  // seven beats, with idle cycles before one beat if asked; the model takes the write at lw_done
   function automatic void start_write(int rule, bit clear, bit [127:0] limit, bit [29:0] volume_base,
-                                      bit [15:0] seconds_base, bit [15:0] packets_base);
+                                      bit [15:0] seconds_base, bit [15:0] packets_base, int gap_beat = 0,
+                                      int gap_cycles = 0);
+    write_gap_beat = gap_beat;
+    write_gap_cycles = gap_cycles;
     write_rule = rule;
     write_clear = clear;
     write_limit = limit;
@@ -491,10 +501,11 @@ module urr_slice_tb;
   endfunction
 
   task automatic limit_write(int rule, bit clear, bit [127:0] limit, bit [29:0] volume_base = '0,
-                             bit [15:0] seconds_base = '0, bit [15:0] packets_base = '0, int limit_cycles = 6000);
+                             bit [15:0] seconds_base = '0, bit [15:0] packets_base = '0, int limit_cycles = 6000,
+                             int gap_beat = 0, int gap_cycles = 0);
     int waited;
     while (write_pending) @(clk_step);
-    start_write(rule, clear, limit, volume_base, seconds_base, packets_base);
+    start_write(rule, clear, limit, volume_base, seconds_base, packets_base, gap_beat, gap_cycles);
     waited = 0;
     while (write_pending) begin
       @(clk_step);
@@ -737,6 +748,19 @@ module urr_slice_tb;
     end
     wait_quiet();
     for (int i = 0; i < 4; i++) limit_write(1016 + i, 1'b1, '0);
+
+    // idle cycles between beats
+    // An odd count of idle cycles between beat 0 and beat 6 shows a rule bit that is
+    // read in the wrong cycle. The event on the other rule of the same row shows a
+    // write that landed in the neighbouring bank.
+    for (int i = 0; i < 8; i++) begin
+      int target;
+      target = (90 + i) * 4 + i % 4;
+      limit_write(target, i == 7, limit_word(ON_EVTTH, '0, '0, '0, '0, 16'd1, '0), '0, '0, '0, 6000, 1 + i % 6, 1 + i % 3);
+      push_event(target, 1'b0, 32'(300 + i));
+      push_event(target ^ 1, 1'b1, 32'(400 + i));
+    end
+    wait_quiet();
   endtask
 
   // Ticks with time positions, PERIO exponents up to 4 and 15 and a burst of
@@ -1168,6 +1192,8 @@ module urr_slice_tb;
     write_volume_base = '0;
     write_seconds_base = '0;
     write_packets_base = '0;
+    write_gap_beat = 0;
+    write_gap_cycles = 0;
     write_last_beat = 0;
     write_done_cycle = 0;
     beat0_held = 1'b0;
