@@ -749,10 +749,9 @@ module urr_slice_tb;
     wait_quiet();
     for (int i = 0; i < 4; i++) limit_write(1016 + i, 1'b1, '0);
 
-    // idle cycles between beats
-    // An odd count of idle cycles between beat 0 and beat 6 shows a rule bit that is
-    // read in the wrong cycle. The event on the other rule of the same row shows a
-    // write that landed in the neighbouring bank.
+    // Writes with idle cycles before one beat. An odd count between beat 0 and beat 6
+    // shows a held rule bit that flips, and the event on the other rule of the row
+    // shows a write that landed in the neighbouring bank.
     for (int i = 0; i < 8; i++) begin
       int target;
       target = (90 + i) * 4 + i % 4;
