@@ -637,8 +637,11 @@ Not run:
   now uses a setup margin of 20 ps in its ECO stage against the 5 ps of the
   slice of record (runs/2026-12-26-eco-round6.rst).
 - A release run of the sign-off command. At a release the slice's extra
-  testbench run ``wrap`` does not count, and its mutant draw reads 25 of 30
-  against a bar of 26.
+  testbench run ``wrap`` does not count. The slice's main runs alone caught 26
+  of 30 mutants against a bar of 26 in the bench and mutant run of 26 December
+  2026 (``build/mut_1``, runs/2026-12-26-limit-write-gaps.rst), since the run
+  ``writes`` now spreads the beats of some limit writes, but no release run has
+  confirmed the figure.
 
 Hand-off folder
 ---------------

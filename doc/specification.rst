@@ -440,7 +440,16 @@ take at least 8.4 million cycles, over an hour for each gate-level repeat at the
 gate-level simulation's 2,000 cycles a second. The sign-off rules forbid a bench
 to reach inside the design, so it cannot preset the seconds in the counter SRAM
 either. A release run, which counts only the main runs, therefore finds the
-seconds WRAP mutant of bank 0 alive, and the slice's draw reads 25 of 30.
+seconds WRAP mutant of bank 0 alive.
+The run ``writes`` also sends eight limit writes with idle cycles between
+their beats, which the slice takes (Condor-URR interface document, Limit
+write), one in each bank with an odd count of them, and then an event to
+the written rule and one to the other rule of its row. The receiver holds the
+rule from beat 0 to beat 6, so a fault that flips a held bit every cycle hides
+behind seven consecutive beats and shows once the beats are spread out, as a
+write that lands in the neighbouring bank. With it the main runs alone catch
+26 of the slice's 30 mutants and 27 with ``wrap`` (bench and mutant run of
+26 December 2026, ``build/mut_1``).
 The scan shift simulation on both final netlists raises ``scan_en`` for the
 shift and lowers it for a capture edge, and asserts the scan protocol of the
 Condor-URR interface document at every change.

@@ -269,6 +269,16 @@ estimate. Area is the die.
      -
      -
      - doc/budget_table.rst
+   * - slice bench run ``writes`` with spread limit-write beats (mutants 27 of 30, 26 of 30 without ``wrap``)
+     - slice
+     - bench and mutants: PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-26-limit-write-gaps
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

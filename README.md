@@ -36,7 +36,7 @@ are estimates.
 | DRC and LVS | clean | both clean, DRC on the command's sample of windows (top 738 of 3,686) | slice sign-off, top sign-off |
 | one slice constraint set in eight places | flat timing passes | on the revised budgets every port row passes but `evb_data` setup (-35.7 ps); four setup misses at SS on those paths | flat run |
 | scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices | own checks |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 (25 without the extra bench) and 20 of 20, top 28 of 30 and 18 of 20 | slice sign-off, top sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30 (26 without the extra bench) and 20 of 20, top 28 of 30 and 18 of 20 | slice mutant run, top sign-off |
 | power at TT | | 567.9 mW on the workload (estimate) | top sign-off |
 
 | run | what it is | record |
@@ -45,6 +45,7 @@ are estimates.
 | top sign-off | whole sign-off of the top after ECO round 6 on the previous slice, both modes, SIGNOFF PASS | `runs/2026-12-26-eco-round6.rst` |
 | flat run | sixth flat run: the rebuilt slice with the top of ECO round 6 | `doc/budget_table.rst` (Sixth run) |
 | own checks | `make vt-final ir-sum checks` on the previous slice and the top of ECO round 6 | `runs/2026-12-26-eco-round6.rst` |
+| slice mutant run | `signoff run signoff/urr_slice.toml --only bench,mutants` with limit writes whose beats are spread out (`build/mut_1`) | `runs/2026-12-26-limit-write-gaps.rst` |
 
 The cell counts are far over the estimates of the requirements, and the plan was
 corrected after the first synthesis. The Size section of the specification
@@ -76,20 +77,21 @@ Open:
   (`runs/2026-12-26-slice-view.rst`). Neither has been through a whole top
   sign-off.
 - A complete `make signoff` from a clean checkout has not run end to end.
-- The slice's mutant draw catches 26 of 30 against a bar of 26 only with the
-  slice bench's `wrap` run, which stands as an extra bench (`[[extra_bench]]`
-  in `signoff/urr_slice.toml`) because its 9.2 million cycles are too many for
-  the gate-level repeats of the main runs. No shorter run reaches the seconds
-  WRAP through the ports, and a bench may not preset the counter SRAM, so a
-  release run (`signoff run --release`), which counts only the main runs, reads
-  25 of 30 and fails. The four other survivors change no output that stimulus
-  within the interface can reach:
+- No release run (`signoff run --release`) has been made. It counts only the
+  slice bench's main runs and leaves out `wrap`, which stands as an extra bench
+  (`[[extra_bench]]` in `signoff/urr_slice.toml`) because its 9.2 million
+  cycles are too many for the gate-level repeats of the main runs. The slice
+  mutant run caught 27 of 30 with `wrap` and 26 of 30 with the main runs alone,
+  which meets the bar of 26 with no margin. The run `writes` now catches the
+  limit-write receiver's `rule[0]` inverted, with writes whose beats have idle
+  cycles between them. The seconds WRAP mutant falls to `wrap` alone, and the
+  three other survivors change no output that stimulus within the interface
+  can reach:
 
 | survivor | why no output changes |
 |---|---|
 | the link-out queue's `free[3]` stuck at 0 | it is never set, since free runs 0 to 4 |
 | the sweep walker's clock-gate enable held at 1 | it only clocks flops that would load what they already hold |
-| `lw_rx` `rule[0]` inverted | it toggles each cycle and is read only at beat 6, and the interface sends the seven beats in consecutive cycles |
 | report slot 3 of bank 3 clocked on the falling edge | it captures the same data half a cycle early and is never read in its write cycle |
 
 The records in `runs/` give the causes and the next steps, and
