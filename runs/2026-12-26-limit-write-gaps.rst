@@ -56,6 +56,11 @@ and in ``mutants/mutants.csv``::
 
    9,all,caught,test=writes,"rtl/slice/urr_lw_rx.sv:43: u_lw_rx.rule[0] inverted (Yosys's $dff, pin Q, bit 0 of 10)"
 
+A repeat with coverage on the committed bench (``--only
+bench,coverage,mutants``, ``build/mut_2``) gave the same draw, lines at 100%
+and branches at 99.5% (191 of 192, all but an else branch of the
+linked-command queue).
+
 .. list-table::
    :header-rows: 1
 
@@ -93,5 +98,5 @@ bank's report queue on the inverted clock. All eight runs passed on each copy.
 This agrees with the reasons given but proves nothing, and the sign-off's own
 proof did not decide them within its time.
 
-Not run: the gate-level repeats of the new ``writes`` run, the coverage check
-and a release run (``--release``).
+Not run: the gate-level repeats of the new ``writes`` run and a release run
+(``--release``).
