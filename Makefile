@@ -72,9 +72,11 @@ ci-vt: $(BUILD)/slice/1_synth.v $(BUILD)/top/1_synth.v
 # which reads its report.
 .PHONY: signoff signoff-slice signoff-top signoff-own
 
-# The release bars by default: an open item fails. RELEASE=0 gives a working run.
+# The release bars by default: an open item fails, and the figures must lie
+# within 2% of runs/signoff.csv. RELEASE=0 gives a working run that writes its
+# figures there instead, since the command takes only one of the two.
 RELEASE ?= 1
-SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
 signoff: signoff-slice signoff-top signoff-own
 	@failed=0; for step in slice_signoff top_signoff own_checks; do \
@@ -83,11 +85,11 @@ signoff: signoff-slice signoff-top signoff-own
 	done; test $$failed = 0
 
 signoff-slice: $(BUILD)/slice/final.gds $(SLICE_VIEWS)
-	signoff run signoff/urr_slice.toml $(SIGNOFF_BARS) -j $(THREADS) --record --out $(BUILD)/slice_signoff; \
+	signoff run signoff/urr_slice.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/slice_signoff; \
 	  echo $$? > $(BUILD)/slice_signoff.status
 
 signoff-top: signoff-slice $(TOP_DIR)/final.gds
-	signoff run signoff/condor_urr.toml $(SIGNOFF_BARS) -j $(THREADS) --record --out $(BUILD)/top_signoff; \
+	signoff run signoff/condor_urr.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/top_signoff; \
 	  echo $$? > $(BUILD)/top_signoff.status
 
 signoff-own: signoff-top
