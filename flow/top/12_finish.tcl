@@ -45,6 +45,19 @@ foreach corner $flow_corners {
 read_constraints
 
 set handle [open $top_build/12_finish_timing.rpt w]
+
+# The top's timing through the slice views sees only whole paths, so a path
+# can pass with the top's share over the slice port budget (u_slice1/rpt_valid
+# 13.2 ps over in the seventh flat run, with 196 ps of setup to spare). Those
+# shares get faster cells here, 8 ps inside the budget, since this estimate
+# read up to 5 ps under the flat figures.
+source flow/top/port_budgets.tcl
+if {[meet_port_budgets 8.0 5.0 $handle] > 0} {
+  write_db $top_build/final.odb
+  write_def $top_build/final.def
+  write_verilog -remove_cells $fillers $top_build/final.v
+}
+
 report_stage $handle "extracted, top level with the slice views"
 report_latencies $handle
 

@@ -70,7 +70,8 @@ $(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
 
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
-STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl flow/top/port_budgets.tcl \
+  scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc $(TOP_SDC) $(TOP_VIEW_FILES)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco2.odb \
   $(BUILD)/stamps/top_finish.hash
 	$(call top_backend,12_finish,FLOW_CORNERS="SS TT FF")

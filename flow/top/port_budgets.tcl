@@ -1,0 +1,177 @@
+# Top's share of the slice port paths against the slice's budgets, with Vt swaps where it misses
+
+namespace eval ::slice_budgets {
+  source scripts/flat_timing/sdc_budgets.tcl
+}
+
+# Mean late clock arrival at the slice's registers after its clk pin, at SS.
+# The timing view gives only the earliest and the latest register, so the
+# figure is taken from flat timing (seventh flat run: 773.3 ps at the
+# registers of u_slice1 against 410.1 ps at its pin, the same 363.2 ps at
+# every instance). It has to be measured again when the slice is rebuilt.
+set slice_register_insertion 363.2
+
+# Budgets of the functional mode, as sign-off reads the slice constraints
+proc slice_port_budgets {ports} {
+  set flow_setting [array get ::env URR_FLOW]
+  unset -nocomplain ::env(URR_FLOW)
+  set constraints [::slice_budgets::read_sdc [list constraints/urr_slice_func.sdc]]
+  array set ::env $flow_setting
+  return [list [::slice_budgets::port_budgets $constraints $ports] [::slice_budgets::clock_figures $constraints]]
+}
+
+# The top's share of the worst path at SS that ends at an input pin or
+# starts from an output pin of a slice, as the budget table gives it: an
+# input's latest arrival, or an output's earliest required time as an output
+# delay, both from the mean late arrival at the slice's registers. Returns
+# the figure and the top's cells on that path, slowest stage first.
+proc port_share {pin direction clock register_arrival} {
+  set name [get_full_name $pin]
+  set slice [get_full_name [get_cells -of_objects $pin]]
+  set figure {}
+  set cells {}
+  foreach edge {rise fall} {
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -${edge}_to $pin -path_delay max -scenes SS -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -${edge}_through $pin -path_delay max -scenes SS -group_path_count 1]
+    }
+    if {$ends eq {}} {
+      continue
+    }
+    set end [lindex $ends 0]
+    set at_pin {}
+    set previous {}
+    set stages {}
+    foreach point [get_property $end points] {
+      set point_pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_full_name $point_pin] eq $name} {
+        set at_pin $arrival
+      }
+      if {$previous ne {} && [$point_pin is_driver]} {
+        set cell [get_cells -of_objects $point_pin]
+        set top_side [expr {$direction eq "input" ? $at_pin eq {} : $at_pin ne {}}]
+        if {$top_side && [get_full_name $cell] ne $slice} {
+          lappend stages [list $cell [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    if {$at_pin eq {}} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set value [expr {$at_pin - $register_arrival}]
+    } else {
+      set required [expr {$at_pin + [get_property $end slack]}]
+      set value [expr {[dict get $clock period] + $register_arrival - [dict get $clock setup] - $required}]
+    }
+    if {$figure eq {} || $value > $figure} {
+      set figure $value
+      set cells [lsort -real -decreasing -index 1 $stages]
+    }
+  }
+  if {$figure eq {}} {
+    return {}
+  }
+  return [list $figure $cells]
+}
+
+# A -through search leaves its filter on the timer until the next search
+proc clear_path_filter {} {
+  find_timing_paths -path_delay max -scenes SS -group_path_count 1
+}
+
+# Worst hold slack over the paths through a pin, at any corner. A pin's
+# slack property is not used here: read between -through searches, it left
+# the timer's required times at zero (-1.5 ns of setup over the design).
+proc hold_through {pin} {
+  set worst 1e9
+  foreach end [find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+
+# Every slice data pin whose share misses its setup budget by less than
+# guard ps gets faster Vt flavours on the top's cells of its worst path,
+# slowest stage first, as long as no path through the cell falls under
+# hold_margin ps of hold at any corner. Every flavour has the same
+# footprint, so the routing stands.
+proc meet_port_budgets {guard hold_margin handle} {
+  set slices [get_cells u_slice*]
+  set master [[[ord::get_db_block] findInst [get_full_name [lindex $slices 0]]] getMaster]
+  set ports {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend ports [$mterm getName]
+    }
+  }
+  lassign [slice_port_budgets $ports] budgets clock
+  set faster [dict create R {L SL} L {SL} SL {}]
+  # arrivals are there only once the timer has run
+  sta::worst_slack -max -scene SS
+  set swapped 0
+  set short 0
+  foreach slice $slices {
+    set instance [get_full_name $slice]
+    set clock_pin [get_pins $instance/clk]
+    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    set register_arrival [expr {1e12 * [dict get $arrivals clk SS] + $::slice_register_insertion}]
+    foreach port $ports {
+      set budget [dict get $budgets $port]
+      if {[dict exists $budget clock] || [dict exists $budget case] || ![dict exists $budget max]} {
+        continue
+      }
+      set pin [get_pins -quiet $instance/$port]
+      if {$pin eq {}} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      set share [port_share $pin $direction $clock $register_arrival]
+      if {$share eq {}} {
+        continue
+      }
+      lassign $share figure cells
+      set limit [dict get $budget max]
+      if {$limit - $figure >= $guard} {
+        continue
+      }
+      puts $handle [format "%s/%s: top share %.1f ps against a budget of %s ps" $instance $port $figure $limit]
+      foreach item $cells {
+        lassign $item cell delay
+        set master_name [get_property $cell ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $base]} {
+          continue
+        }
+        foreach option [dict get $faster $vt] {
+          replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_$option] 0]
+          set hold [hold_through [get_pins -of_objects $cell -filter "direction == output"]]
+          if {$hold < $hold_margin} {
+            replace_cell $cell [lindex [get_lib_cells */$master_name] 0]
+            break
+          }
+          set master_name ${base}_ASAP7_75t_$option
+          incr swapped
+          lassign [port_share $pin $direction $clock $register_arrival] figure
+          puts $handle [format "  %s to %s (%.1f ps stage), share %.1f ps, hold through it %.1f ps" \
+            [get_full_name $cell] $master_name $delay $figure $hold]
+          if {$limit - $figure >= $guard} {
+            break
+          }
+        }
+        if {$limit - $figure >= $guard} {
+          break
+        }
+      }
+      if {$limit - $figure < 0} {
+        puts $handle [format "  still over its budget by %.1f ps" [expr {$figure - $limit}]]
+        incr short
+      }
+    }
+  }
+  clear_path_filter
+  puts $handle "Vt swaps for the slice port budgets: $swapped, ports left over their budget: $short"
+  return $swapped
+}
