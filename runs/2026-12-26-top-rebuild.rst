@@ -1,0 +1,146 @@
+Top rebuilt on the revised slice
+================================
+
+The top was rebuilt from its clock tree on the views of the slice that was
+rebuilt and signed off on the revised port budgets (runs/2026-12-26-rebudget.rst),
+with the two-round flow of runs/2026-12-26-top-closure-flow.rst. It ran as
+``make top-finish THREADS=6`` from ``8_cts.odb`` of the same views, beside a
+slice build of a clean checkout on six more threads.
+
+Global route on the repair's new nets
+-------------------------------------
+
+The first run of the global-route stage read +15.0 ps of setup at SS after
+its repair and -136.0 ps once the changed cells were legalized and their nets
+routed again. The worst path was a scan path from ``u_slice3/scan_out[1]`` over
+the spine, and the second an output path to ``scan_out[6]``. Both ran through
+buffers that ``repair_design`` had put on long spine nets (``wire23530``,
+``wire23516``, ``wire23531``, ``wire23532``). Their new nets had gone on M2
+and M3 only, 234 um of them for ``wire23530``, where the first global route
+puts such nets on M6 and M7 by their resistance.
+
+``global_route`` sets its resistance-aware mode anew on every call, and the
+stage's ``-end_incremental`` call did not give the flag. The incremental
+routes of the global-route stage and of both ECO rounds now repeat the first
+route's ``-resistance_aware -critical_nets_percentage 30``. The stage was then
+run again in full (``GROUTE_RESUME=1`` from the unrepaired database stopped on
+signal 11 in ``repair_design``): +14.1 ps after legalization.
+
+Port budgets at the finish
+--------------------------
+
+The seventh flat run on the finished layouts passed every slack but found the
+top's share of three slice port paths over the slice's budget: ``rpt_valid``
+by 13.2 ps and ``rpt_last`` by 10.0 ps at ``u_slice1``, ``lw_data`` by 1.7 ps at
+``u_slice7/lw_data[20]`` (doc/budget_table.rst, Seventh run). The top's own
+timing passed the same paths with 108 to 249 ps to spare, since it times whole
+paths through the slice views and the slice's side of them is short.
+
+The finish stage now measures the top's share of every slice port path at SS
+as the budget table does (flow/top/port_budgets.tcl): an input's arrival at the
+slice pin, or an output's required time there turned into an output delay, from
+the mean late clock arrival at the slice's registers. That arrival is the
+slice's clk pin plus 363.2 ps, which the seventh flat run measured at every
+instance. The slice view gives only the earliest and latest register, so the
+figure must be measured again when the slice is rebuilt. A share within 8 ps
+of its budget gets faster Vt flavours on its slowest cells, as long as every
+path through the cell keeps 5 ps of hold at every corner. On the same layouts
+this estimate read 0.9 to 4.9 ps under the flat figures, hence the 8 ps.
+
+::
+
+  u_slice1/rpt_last: top share 419.3 ps against a budget of 415 ps
+    _25499_ to AO21x1_ASAP7_75t_L (88.1 ps stage), share 403.5 ps, hold through it 78.3 ps
+  u_slice1/rpt_valid: top share 407.5 ps against a budget of 415 ps
+    _25383_ to AO21x1_ASAP7_75t_L (75.7 ps stage), share 399.8 ps, hold through it 115.2 ps
+  u_slice3/lw_data[20]: top share 601.2 ps against a budget of 600 ps
+    wire17809 to BUFx16f_ASAP7_75t_L (51.5 ps stage), share 588.8 ps, hold through it 266.4 ps
+  Vt swaps for the slice port budgets: 3, ports left over their budget: 0
+
+``wire17809`` drives ``lw_data[20]`` of both slices of column 3, so one swap
+served ``u_slice3`` and ``u_slice7``. Reading a pin's slack property between
+the stage's ``-through`` path searches left the timer's required times at
+zero (-1.5 ns of setup over the whole design in the first try), so the hold
+check takes the worst path through the cell instead. The eighth flat run on
+the finished layouts passed with every port row at zero or more.
+
+Figures
+-------
+
+Worst slack in ps, at SS for setup and at SS and FF for hold. The global-route
+figures are on global-route wires, the rest extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup SS
+     - hold SS
+     - hold FF
+   * - clock tree, after repair
+     - +6.0
+     - +14.0
+     - +7.2
+   * - global route, before repair
+     - -41.0
+     - -2.3
+     - +3.3
+   * - global route, after repair, before legalization
+     - +15.0
+     - +15.7
+     - +10.0
+   * - the same after the incremental route, first run
+     - -136.0
+     - +15.7
+     - +10.0
+   * - the same, resistance-aware incremental route
+     - +14.1
+     - +15.7
+     - +10.0
+   * - detailed route
+     - +10.0
+     - -26.4
+     - -24.2
+   * - ECO round 1, routed (211 nets changed)
+     - +16.7
+     - +7.5
+     - +5.0
+   * - ECO round 2 (18 nets changed), finish with the Vt swaps
+     - **+22.5**
+     - **+6.4**
+     - **+5.0**
+   * - flat timing, eighth run (func)
+     - +18.1
+     - +18.5
+     - +5.0
+
+Hold at TT is +6.6 ps at the finish. The detailed route and both rounds
+ended with no router violation and no antenna net. The slice clock pins see
+the clock 400.5 ps after the edge on average at SS (382.7 to 421.0 ps), against
+the 377 ps that the slice constraints assume. The worst clock-pin slew at TT is
+59.2 ps at ``u_slice4/clk``, under the 60 ps limit by 0.8 ps. Port registers
+lie within 9.0, 11.9 and 16.8 ps of the mean at SS, TT and FF.
+
+Run times at six threads on a loaded machine: clock tree 4.9 min, global route
+with repair 15.9 min, detailed route 21.2 min, round 1 15.5 min, round 2 16.7
+min. The finish with the port budget stage ran at four threads in 6.7 min, and
+the GDS in 0.8 min. Those two ran with the make recipes' commands in a folder
+of their own, since a sign-off was still reading the previous finish, and
+their outputs were then copied into ``build/top``.
+
+Sign-off
+--------
+
+SIGNOFF_FIGURES
+
+Open
+----
+
+- ``ev_credit`` hold has 0.6 ps of margin at ``u_slice4`` in the eighth flat
+  run, and the clock-pin slew at ``u_slice4/clk`` is 0.8 ps under its limit.
+- The port budget check at the finish reads up to 4.9 ps under flat timing and
+  rests on a measured slice figure (363.2 ps at SS). It covers setup only. The
+  hold rows were judged by flat timing alone.
+- The top sign-off run on the layout before the Vt swaps was stopped after
+  its routing check, since the swaps replaced that layout. Every check up to
+  then passed.
