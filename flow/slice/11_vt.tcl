@@ -150,8 +150,19 @@ if {[llength $new_buffers] > 0} {
   }
 }
 global_route -end_incremental
+# An incremental detailed route can stop on a pin that has lost its access
+# points (DRT-1231, on a report queue flop of a clean build). Every net is
+# then routed again from the kept guides.
 if {[llength $new_buffers] > 0} {
-  detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1} message]} {
+    puts "incremental detailed route stopped: $message; every net routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1
+  }
   set violations [drt::detailed_route_num_drvs]
   if {![design_is_routed] || $violations > 0} {
     error "input buffers: $violations router violations or nets left unrouted"
