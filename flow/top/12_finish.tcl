@@ -28,17 +28,10 @@ foreach inst $held_insts {
 }
 check_placement -verbose
 
-write_db $top_build/final.odb
-write_def $top_build/final.def
-write_verilog -remove_cells $fillers $top_build/final.v
-
-# ASAP7 has one set of extraction rules, used at every corner. The
-# extraction reaches the timer only through a SPEF: read without it, every
-# wire counted as zero and the clock arrivals came out 200 ps early.
-set rules $asap7_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $top_build/final.spef
+# The extraction ran on 11_eco2.odb in a session of its own, since it drops
+# the router's patches from the database, and the fill adds no wire. The
+# timer needs the SPEF: read without it, every wire counted as zero and the
+# clock arrivals came out 200 ps early.
 foreach corner $flow_corners {
   read_spef -corner $corner $top_build/final.spef
 }
@@ -52,11 +45,11 @@ set handle [open $top_build/12_finish_timing.rpt w]
 # shares get faster cells here, 8 ps inside the budget, since this estimate
 # read up to 5 ps under the flat figures.
 source flow/top/port_budgets.tcl
-if {[meet_port_budgets 8.0 5.0 $handle] > 0} {
-  write_db $top_build/final.odb
-  write_def $top_build/final.def
-  write_verilog -remove_cells $fillers $top_build/final.v
-}
+meet_port_budgets 8.0 5.0 $handle
+
+write_db $top_build/final.odb
+write_def $top_build/final.def
+write_verilog -remove_cells $fillers $top_build/final.v
 
 report_stage $handle "extracted, top level with the slice views"
 report_latencies $handle

@@ -71,9 +71,12 @@ $(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
 STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl flow/top/port_budgets.tcl \
-  scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc $(TOP_SDC) $(TOP_VIEW_FILES)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/11_eco2.odb \
+  scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc flow/slice/extract.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/11_eco2.odb \
   $(BUILD)/stamps/top_finish.hash
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) EXTRACT_FROM=$(TOP_DIR)/11_eco2.odb EXTRACT_TO=$(TOP_DIR)/final.spef $(call top_time,extract_final) \
+	  openroad -no_init -no_splash -exit -log $(TOP_LOGS)/extract_final.log flow/slice/extract.tcl
 	$(call top_backend,12_finish,FLOW_CORNERS="SS TT FF")
 	@cat $(TOP_DIR)/12_finish_timing.rpt
 
