@@ -279,6 +279,56 @@ estimate. Area is the die.
      -
      -
      - 2026-12-26-limit-write-gaps
+   * - top rebuilt on the revised slice, two-round flow, first global route
+     - top
+     - global route: -136.0 after legalization (repair's new nets on M2 and M3)
+     - -136.0
+     - -264.4
+     - +10.0
+     - 0
+     -
+     - 364,585
+     - 2026-12-26-top-rebuild
+   * - top rebuilt on the revised slice, resistance-aware incremental routes
+     - top
+     - finish
+     - +22.5
+     - 0
+     - +5.0 (+6.4 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-26-top-rebuild
+   * - seventh flat run, both levels rebuilt on the revised budgets
+     - both
+     - flat timing: FAIL (3 port rows, top side)
+     - +18.1
+     - 0
+     - +5.0 (+18.5 at SS)
+     -
+     -
+     -
+     - doc/budget_table.rst
+   * - eighth flat run, after the top's port budget Vt swaps
+     - both
+     - flat timing: PASS
+     - +18.1
+     - 0
+     - +5.0 (+18.5 at SS)
+     -
+     -
+     -
+     - doc/budget_table.rst
+   * - slice sign-off with the spread-beat bench
+     - slice
+     - SIGNOFF PASS
+     - +11.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-26-top-rebuild
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from
