@@ -64,6 +64,20 @@ zero (-1.5 ns of setup over the whole design in the first try), so the hold
 check takes the worst path through the cell instead. The eighth flat run on
 the finished layouts passed with every port row at zero or more.
 
+Final database written after extraction
+---------------------------------------
+
+The first finish with the Vt swaps extracted the parasitics in its own
+session and wrote the database, DEF and netlist again after the swaps. The
+extraction re-encodes every routed net and drops the router's patches, so the
+rewritten DEF lost them, and the top's sign-off failed its GDS wire check with
+10 M2 shapes of the database missing from the GDS. The finish now reads a SPEF
+that the recipe extracts from ``11_eco2.odb`` in a session of its own (fill
+adds no wire) and writes the database once, after the swaps. The DEF then
+differs from the one before the swaps only in the three cells' masters, and
+the timing is unchanged. The slice's extraction already ran apart for the
+same reason.
+
 Figures
 -------
 
@@ -126,7 +140,15 @@ with repair 15.9 min, detailed route 21.2 min, round 1 15.5 min, round 2 16.7
 min. The finish with the port budget stage ran at four threads in 6.7 min, and
 the GDS in 0.8 min. Those two ran with the make recipes' commands in a folder
 of their own, since a sign-off was still reading the previous finish, and
-their outputs were then copied into ``build/top``.
+their outputs were then copied into ``build/top``. The finish that replaced
+them, with the extraction apart, ran directly in ``build/top`` with the
+recipe's commands at eight threads.
+
+The slice's ``11_vt`` stage gained a fallback in the same session (every net
+routed again if its incremental route stops on DRT-1231, which a clean build
+met). The slice of record was built before it, on the path that did not
+change, so its stamp was taken as it stands and the slice's files were marked
+newer than it by hand, to keep make from rebuilding the signed-off slice.
 
 Sign-off
 --------
