@@ -151,17 +151,41 @@ if {[llength $new_buffers] > 0} {
 }
 global_route -end_incremental
 # An incremental detailed route can stop on a pin that has lost its access
-# points (DRT-1231, on a report queue flop of a clean build). Every net is
-# then routed again from the kept guides.
+# points (DRT-1231, on a report queue flop of a clean build, beside none of
+# the changed cells). The pins are read from this stage's log, the wires of
+# their nets are removed, and the route runs again.
+proc access_failures {log} {
+  set pins {}
+  if {[file readable $log]} {
+    set handle [open $log]
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+  }
+  return [lsort -unique $pins]
+}
+
 if {[llength $new_buffers] > 0} {
-  if {[catch {detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1} message]} {
-    puts "incremental detailed route stopped: $message; every net routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  set log [file join $out_dir logs 11_vt.log]
+  set attempts 0
+  while {[catch {detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1} message]} {
+    flush stdout
+    set pins [access_failures $log]
+    if {[incr attempts] > 3 || $pins eq {}} {
+      error "detailed route stopped: $message"
+    }
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route stopped on $pin, which is not found"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      puts "detailed route stopped on $pin: wires of [$net getName] removed"
     }
-    detailed_route -output_drc $out_dir/reports/11_vt_drc.rpt -verbose 1
   }
   set violations [drt::detailed_route_num_drvs]
   if {![design_is_routed] || $violations > 0} {
