@@ -155,6 +155,30 @@ Sign-off
 
 SIGNOFF_FIGURES
 
+Clean build of the slice
+------------------------
+
+A ``make signoff`` from a clean clone ran beside the top's stages, at six
+threads, to test the clean build. The slice's stages up to the ECO repeated the
+build of record closely but not exactly (the same placement, 0.9 ps apart at
+global route before repair). It stopped twice in the ``11_vt`` stage:
+
+- at commit ``0454a06``, on DRT-1231 in the incremental detailed route
+  (``u_bank0.u_rpt_queue.gen_slot[3].gen_gated.data_q[25]_reg/D`` has no
+  access point), on a flop beside none of the changed cells
+- at commit ``ccaa337``, whose fallback routes every net again: 4 shorts left
+  after 64 iterations, all at the north edge around ``scan_in[0]`` and
+  ``scan_in[3]`` and the nets of the input buffers that the stage adds there
+
+The stage now removes only the wires of the pins named in DRT-1231 and routes
+again (commit ``65418bb``). A trial of that on the clean build's ``11_eco.odb``
+got past DRT-1231 and ended on the same 4 shorts. The cause is upstream: the
+setup repair removes the port buffers of those two scan inputs in every build,
+and the buffers that ``11_vt`` puts back beside the pins cannot be routed there
+when the surroundings differ. The next step is to keep port buffers out of the
+repair's reach, so that ``11_vt`` has none to add, and to rebuild the slice.
+Until then a clean ``make signoff`` stops in the slice.
+
 Open
 ----
 
