@@ -153,7 +153,49 @@ newer than it by hand, to keep make from rebuilding the signed-off slice.
 Sign-off
 --------
 
-SIGNOFF_FIGURES
+The whole sign-off of the final layout, both modes, ran at ``-j 8`` in 88
+minutes (``build/top_signoff``): **SIGNOFF PASS condor_urr: 29 passed**, with
+frozen, antenna, rebuilt, faults and record not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top after ECO round 6 (previous slice)
+     - rebuilt top
+   * - setup at SS
+     - +7.1 ps
+     - +22.5 ps
+   * - hold at SS / TT / FF
+     - +18.6 / +14.6 / +2.5 ps
+     - +21.6 / +15.4 / +5.0 ps
+   * - clock-pin slew at TT
+     - 37.8 ps
+     - 38.2 ps
+   * - port registers from the mean (worst corner)
+     - 41.5 ps
+     - 27.2 ps (FF)
+   * - placed cells
+     - 30,109
+     - 27,790
+   * - IR drop, VDD
+     - 1.89%
+     - 1.89% (flat sum 2.06% VDD, 1.94% VSS, ``make ir-sum``)
+   * - power at TT on the workload
+     - 567.9 mW
+     - 566.8 mW
+   * - mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+DRC ran on the command's sample of 738 of the die's 3,686 windows. LVS traced
+the GDS's metal to the cells' pins with 0 shorts and 0 of 28,687 nets open
+(the kit has no LVS deck). The scan shift simulation of all 9 top chains and
+4 slice chains, the four-state reset simulation and the SLVT share (slice 5.3%,
+top 2.7%) pass on the final netlists (``make checks vt-final``).
+``make view-check`` finds the slice view within 3 ps of flat timing on 75 of
+84 figures, and 8.6 ps off at worst (scan inputs at FF, on the finish before
+its extraction was moved, with the same netlist).
 
 Clean build of the slice
 ------------------------
@@ -189,4 +231,5 @@ Open
   hold rows were judged by flat timing alone.
 - The top sign-off run on the layout before the Vt swaps was stopped after
   its routing check, since the swaps replaced that layout. Every check up to
-  then passed.
+  then passed. The run on the first finish with the swaps was stopped after
+  its LVS check failed (above).

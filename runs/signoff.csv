@@ -2,19 +2,19 @@ name,figure,value
 condor_urr,bench_hot_events_per_kcycle,1000
 condor_urr,bench_notice_latency_cycles,10
 condor_urr,bench_spread_events_per_kcycle,2000
-condor_urr,cell_area_um2,5036.85
+condor_urr,cell_area_um2,4838.53
 condor_urr,core_area_um2,361663
 condor_urr,die_area_um2,364585
 condor_urr,excepted_endpoints,904
 condor_urr,exceptions,18
-condor_urr,hold_slack_ns,0.002507
+condor_urr,hold_slack_ns,0.005019
 condor_urr,max_delays_ns,1
 condor_urr,period_ns,1
-condor_urr,power_mw,567.877
-condor_urr,setup_slack_ns,0.007078
+condor_urr,power_mw,566.79
+condor_urr,setup_slack_ns,0.022479
 condor_urr,synth_cells,17326
 condor_urr,timed_endpoints,28408
-condor_urr,wire_length_um,534760
+condor_urr,wire_length_um,528821
 urr_slice,bench_hot_events_per_kcycle,1000
 urr_slice,cell_area_um2,8113.99
 urr_slice,core_area_um2,31614.4

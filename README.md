@@ -19,33 +19,32 @@ are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +11.5 ps, top +7.1 ps, flat -17.9 ps (4 endpoints) | slice sign-off, top sign-off, flat run |
-| hold at SS, TT and FF | 10 ps uncertainty | slice +14.8 / +10.7 / +6.2 ps at SS / TT / FF; top +18.6 / +14.6 / +2.5 ps; flat +18.5 ps at SS, +4.8 ps at FF | slice sign-off, top sign-off, flat run |
-| clock-pin slew at TT | at most 60 ps | slice 49.8 ps, top 37.8 ps | slice sign-off, top sign-off |
-| port registers from the mean clock arrival | at most 50 ps | slice 35.6 ps, top 41.5 ps (SS) | slice sign-off, top sign-off |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +11.5 ps, top +22.5 ps, flat +18.1 ps | slice sign-off, top sign-off, flat run |
+| hold at SS, TT and FF | 10 ps uncertainty | slice +14.8 / +10.7 / +6.2 ps at SS / TT / FF; top +21.6 / +15.4 / +5.0 ps; flat +18.5 ps at SS, +5.0 ps at FF | slice sign-off, top sign-off, flat run |
+| clock-pin slew at TT | at most 60 ps | slice 49.8 ps, top 38.2 ps | slice sign-off, top sign-off |
+| port registers from the mean clock arrival | at most 50 ps | slice 35.6 ps, top 27.2 ps (FF) | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
 | event to quota-hold notice | at most 12 cycles | 10 cycles | top sign-off (bench run `latency`) |
 | cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,420 in the final layout | slice sign-off |
-| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 30,109 in the final layout | top sign-off |
+| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 27,790 in the final layout | top sign-off |
 | die area | slice at most 32,000 um2, top at most 366,000 um2 | slice 31,738.6 um2, top 364,585 um2 | slice sign-off, top sign-off |
 | slice utilization | 53% | 53.7% at floorplan, 61.6% in the final layout | slice sign-off |
 | channels between slices | at most 12 um | 11.88 um | layout of the top sign-off |
-| SLVT share | at most 32% per level | slice 5.0%, top 2.1% | own checks |
-| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.17%, top 1.89%, flat 2.06% VDD and 1.94% VSS on the previous slice (estimates) | slice sign-off, top sign-off, own checks |
+| SLVT share | at most 32% per level | slice 5.3%, top 2.7% of the final netlists' cells | own checks |
+| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.17%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, own checks |
 | DRC and LVS | clean | both clean, DRC on the command's sample of windows (top 738 of 3,686) | slice sign-off, top sign-off |
-| one slice constraint set in eight places | flat timing passes | on the revised budgets every port row passes but `evb_data` setup (-35.7 ps); four setup misses at SS on those paths | flat run |
+| one slice constraint set in eight places | flat timing passes | every slack and every port row at zero or more on the revised budgets; narrowest `ev_credit` hold, 0.6 ps | flat run |
 | scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices | own checks |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30 (26 without the extra bench) and 20 of 20, top 28 of 30 and 18 of 20 | slice mutant run, top sign-off |
-| power at TT | | 567.9 mW on the workload (estimate) | top sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 by the main runs (27 with the extra bench) and 20 of 20, top 28 of 30 and 18 of 20 | slice sign-off, top sign-off |
+| power at TT | | 566.8 mW on the workload (estimate) | top sign-off |
 
 | run | what it is | record |
 |---|---|---|
-| slice sign-off | whole sign-off of the slice rebuilt on the revised port budgets, both modes, SIGNOFF PASS (flow of commit `990a6ea`) | `runs/2026-12-26-rebudget.rst` |
-| top sign-off | whole sign-off of the top after ECO round 6 on the previous slice, both modes, SIGNOFF PASS | `runs/2026-12-26-eco-round6.rst` |
-| flat run | sixth flat run: the rebuilt slice with the top of ECO round 6 | `doc/budget_table.rst` (Sixth run) |
-| own checks | `make vt-final ir-sum checks` on the previous slice and the top of ECO round 6 | `runs/2026-12-26-eco-round6.rst` |
-| slice mutant run | `signoff run signoff/urr_slice.toml --only bench,mutants` with limit writes whose beats are spread out (`build/mut_1`) | `runs/2026-12-26-limit-write-gaps.rst` |
+| slice sign-off | whole sign-off of the slice rebuilt on the revised port budgets (flow of commit `990a6ea`), both modes, with the current testbench, SIGNOFF PASS | `runs/2026-12-26-rebudget.rst`, `runs/2026-12-26-limit-write-gaps.rst` |
+| top sign-off | whole sign-off of the top rebuilt on that slice's views (flow of commit `f011f1e`), both modes, SIGNOFF PASS | `runs/2026-12-26-top-rebuild.rst` |
+| flat run | ninth flat run: both final layouts, the after column of the rebudget | `doc/budget_table.rst` (Eighth and ninth runs) |
+| own checks | `make vt-final ir-sum checks` on both final layouts | `runs/2026-12-26-top-rebuild.rst` |
 
 The cell counts are far over the estimates of the requirements, and the plan was
 corrected after the first synthesis. The Size section of the specification
@@ -53,40 +52,41 @@ shows where the flops go. Every level stays under its ceiling.
 
 ## Status
 
-The slice figures above come from the slice rebuilt on the revised port budgets
-with the flow of commit `990a6ea`. The top figures come from the top after ECO
-round 6 with the flow of commit `97a175e`, built on the previous slice. The RTL
-is frozen at commit `28da7f9`, and a later RTL change needs a reason from a
-report, a review or a failing test.
+The figures above come from the slice rebuilt on the revised port budgets and
+from the top rebuilt on that slice's views with the two-round flow. Both were
+built incrementally, stage by stage, not by one `make signoff` from a clean
+checkout. The RTL is frozen at commit `28da7f9`, and a later RTL change needs
+a reason from a report, a review or a failing test.
 
-Closed: the slice has SIGNOFF PASS in both modes on the revised budgets
-(`runs/2026-12-26-rebudget.rst`). The top after ECO round 6 has SIGNOFF PASS
-on the previous slice. `signoff/pending` is empty. The top's DRC ran on 738 of
-its 3,686 windows, the sign-off command's own sample.
+Closed:
+
+- The slice has SIGNOFF PASS in both modes on the revised budgets.
+- The top rebuilt on that slice has SIGNOFF PASS in both modes, so the
+  subsystem is signed off on incremental builds (`runs/2026-12-26-top-rebuild.rst`).
+- Flat timing across both levels passes with every slice port row at zero or
+  more, so the one rebudget is closed. The first flat run on both rebuilt
+  levels found three rows over budget on the top's side, and the top's finish
+  now fixes such rows with Vt swaps (`runs/2026-12-26-top-rebuild.rst`).
+- The slice bench's main runs catch 26 of 30 mutants, the release bar.
+- `signoff/pending` is empty.
 
 Open:
 
-- The top has not been rebuilt and signed off on the rebuilt slice, so the
-  subsystem is not signed off. The flat run of the rebuilt slice with the old
-  top misses setup by 17.9 ps at SS on `u_slice3/evb_data[19]`, whose top side
-  was repaired against the previous slice's view; every other port row meets
-  the revised budgets.
-- The top's flow now has two ECO rounds that reroute only the nets they change
-  (`runs/2026-12-26-top-closure-flow.rst`), and the slice's timing view agrees
-  with flat timing within 3 ps on 63 of 84 figures, 7.1 ps at worst
-  (`runs/2026-12-26-slice-view.rst`). Neither has been through a whole top
-  sign-off.
-- A complete `make signoff` from a clean checkout has not run end to end.
-- No release run (`signoff run --release`) has been made. It counts only the
-  slice bench's main runs and leaves out `wrap`, which stands as an extra bench
-  (`[[extra_bench]]` in `signoff/urr_slice.toml`) because its 9.2 million
-  cycles are too many for the gate-level repeats of the main runs. The slice
-  mutant run caught 27 of 30 with `wrap` and 26 of 30 with the main runs alone,
-  which meets the bar of 26 with no margin. The run `writes` now catches the
-  limit-write receiver's `rule[0]` inverted, with writes whose beats have idle
-  cycles between them. The seconds WRAP mutant falls to `wrap` alone, and the
-  three other survivors change no output that stimulus within the interface
-  can reach:
+- No `make signoff` from a clean checkout has run to the end, so there is no
+  release run (`make signoff`, whose default is the release bars) and no
+  release 1.0. A clean build stops in the slice's `11_vt` stage, which puts
+  back the port buffers of `scan_in[0]` and `scan_in[3]` that setup repair
+  removes and then cannot route them without 4 shorts at the pins
+  (`runs/2026-12-26-top-rebuild.rst`, Clean build). The fix is to keep port
+  buffers out of the repair's reach and rebuild the slice.
+- The slice's timing view agrees with flat timing within 3 ps on 75 of 84
+  figures on the rebuilt top, and is 8.6 ps off at worst, on the scan inputs at
+  FF (`make view-check`), so its 3 ps goal is not met.
+- The narrowest margins are thin: `ev_credit` hold 0.6 ps over its budget, and
+  the clock-pin slew of `u_slice4/clk` 59.2 ps at TT in the top's own report.
+- The seconds WRAP mutant falls to the extra bench `wrap` alone, and the three
+  other survivors change no output that stimulus within the interface can
+  reach:
 
 | survivor | why no output changes |
 |---|---|
