@@ -10,10 +10,12 @@ registers are given in the Condor-URR interface document, and the function
 behind them in the Condor-URR specification.
 
 Every figure below names the run that made it, and the runs are listed with
-their records at the end. The slice port budgets, the clock latency in the slice
-constraint set and the slice timing view are being revised, and both levels will
-be rebuilt on them. Each table names in its title the run it comes from, so that
-a table can be replaced as a whole after the rebuild.
+their records at the end. Both levels were rebuilt on the revised slice port
+budgets, the revised clock latency in the slice constraint set and the corrected
+slice timing view. The slice was rebuilt from placement and signed off, and the
+top was then rebuilt from its clock tree on the slice's new views. Each table
+names in its title the run it comes from, and a figure that still comes from
+the earlier top (the top of ECO round 6, built on the previous slice) says so.
 
 Subsystem
 ---------
@@ -50,14 +52,16 @@ then no longer hold.
 
 Slice 2 stands 50 um above its row, 10 um clear of the keep-out, and the area
 between them holds the clock root and repeaters of the top. The floorplan is
-drawn in the specification (Floorplan).
+drawn in the specification (Floorplan). The rebuild did not change it. The die,
+the keep-out, the slice places and every pin are the same in the final layout
+of the rebuilt top as in the top of ECO round 6.
 
 Pins
 ~~~~
 
 Every output leaves from a flop (interface document, Top-level ports).
 
-.. list-table:: Pin sides (final layout of the top after ECO round 6)
+.. list-table:: Pin sides (final layout of the rebuilt top)
    :header-rows: 1
 
    * - edge
@@ -122,7 +126,9 @@ synchronized into its own domain by two flops. The constraints give each a bound
 of 1,000 ps to its synchronizer with clock latency ignored. ``rst_n`` must stay
 low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
 ``reg_clk`` cycles (specification, Resets). After ``rst_n`` rises, the event
-ports stay not ready for about 260 cycles while every slice clears its SRAMs.
+ports stay not ready for 263 cycles while every slice clears its SRAMs
+(four-state reset simulation of the rebuilt top's final netlist, with both
+resets released together and with ``reg_rst_n`` first).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -196,13 +202,13 @@ then through a share of the top's ``clk`` flops to ``scan_out[3:0]``. Chains 4
 to 7 do the same through slices 4 to 7. Chain 8 holds the 317 ``reg_clk`` flops.
 No chain mixes the clocks, so there are no lock-up latches. The slice and top
 flops on one chain share the mean clock arrival, and flat timing checks the
-shift-mode hold across every link (fifth flat run: +3.7 ps at SS, +2.9 ps at
-FF). A synchronizer's first stage and the flop it feeds always stay together on
+shift-mode hold across every link (eighth flat run: +12.7 ps at SS, +4.0 ps
+at FF). A synchronizer's first stage and the flop it feeds always stay together on
 a chain of the top, with the first stage first, so no chain ends on a first
 stage. The chains are stitched by placement, so the order within the top's share
 is the placement order and is given by the netlist.
 
-.. list-table:: Scan chains (scan shift simulation of the final netlist, top after ECO round 6)
+.. list-table:: Scan chains (scan shift simulation of the rebuilt top's final netlist)
    :header-rows: 1
 
    * - chain
@@ -300,7 +306,7 @@ the top assumes of each slice.
 Outline, orientation and layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Slice outline (slice sign-off)
+.. list-table:: Slice outline (slice sign-off of the rebuilt slice)
    :header-rows: 1
 
    * - item
@@ -339,7 +345,7 @@ Pins
 The pins follow the order of the slice port table in the interface document,
 about 0.74 um apart from 2 um in at each corner.
 
-.. list-table:: Slice pin places (slice LEF of the second pass)
+.. list-table:: Slice pin places (slice LEF of the rebuilt slice)
    :header-rows: 1
 
    * - ports
@@ -376,17 +382,17 @@ The slice's share of the static drop is 0.5% (3.5 mV at TT). Its sign-off
 computes the drop from ideal supplies on all 78 shapes of each M6 pin net, so
 the design above must feed those straps within its own share.
 
-.. list-table:: Slice IR drop and power (slice sign-off)
+.. list-table:: Slice IR drop and power (slice sign-off of the rebuilt slice)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - drop, VDD
-     - 0.18% (1.23 mV, at ``sram_clkbuf_0``)
+     - 0.17% (1.21 mV, at ``hold11891``)
      - 0.5%
    * - drop, VSS
-     - 0.16% (1.14 mV, at ``sram_clkbuf_6``)
+     - 0.17% (1.17 mV, at ``sram_clkbuf_6``)
      - 0.5%
    * - power at TT, slice bench run ``hot``
      - 70.4 mW, of which 62.6 mW in the SRAMs
@@ -402,7 +408,7 @@ between the two sides. The design that places the slice therefore feeds its
 constraint set states a source latency at the pin, but every port delay counts
 from the mean register arrival, so that latency moves no budget.
 
-.. list-table:: Slice clock figures, ps (slice views and sign-off of the second pass, top finish after ECO round 6)
+.. list-table:: Slice clock figures, ps (slice views and sign-off of the rebuilt slice, top finish of the rebuilt top)
    :header-rows: 1
 
    * - figure
@@ -414,26 +420,33 @@ from the mean register arrival, so that latency moves no budget.
      - 298
      - 254
    * - insertion delay, timing view (the early feed the top must give)
-     - 311.8
-     - 232.3
-     - 187.1
-   * - slice registers from the pin, mean, slice sign-off
-     - 338.7
-     - 246.3
-     - 195.0
+     - 327.7
+     - 242.9
+     - 193.9
+   * - slice registers from the pin, mean, slice sign-off less the pin latency
+     - 344.7
+     - 250.6
+     - 198.3
    * - arrival at the slice pins in the top, mean
-     - 377.4
-     - 298.3
-     - 253.8
+     - 400.5
+     - 316.8
+     - 270.0
    * - top registers less the slices' registers, in the top
-     - 11.2
-     - 3.5
-     - -1.6
+     - -6.2
+     - -8.8
+     - -9.1
 
 The pin latency in the constraint set is the mean arrival at the eight pins
-measured at the top's finish after ECO round 6, rounded to 1 ps. The pins spread
-by about 40 ps at SS around it. Clock-pin slew at the slice pins reads
-up to 77.5 ps at SS in the top (``u_slice1/clk``, top finish after ECO round 6).
+measured at the finish of the top of ECO round 6, rounded to 1 ps. The rebuilt
+top delivers the clock 23.5 ps later on average at SS, and its pins lie between
+382.7 and 421.0 ps. As every port delay counts from the mean register arrival,
+this moves no budget. The insertion delay in the table is the middle of the
+view's shortest and longest clock path, which is what the top balances against.
+
+Clock-pin slew at the slice pins reads up to 59.2 ps at TT and 66.8 ps at SS in
+the rebuilt top (``u_slice4/clk``, top finish of the rebuilt top). The limit of
+60 ps is judged at TT, where this pin is 0.8 ps under it. At SS two of the 6,504
+clock pins that the finish reads are over 60 ps, ``u_slice4/clk`` the worse.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -451,8 +464,8 @@ The budgets below are the revised ones, the same in both modes except for
 output that long past its mean early clock arrival, with its own delay cells
 at the port, so that the top's capture flops, which see the clock later than
 the slice's registers, keep their hold time. Their margins against flat timing
-come from the first flat run on both levels rebuilt with these budgets, in the
-slice port budget table document.
+come from the eighth flat run, the first on both levels rebuilt with these
+budgets, and are given in the slice port budget table document.
 
 .. list-table:: Slice port budgets outside the slice, ps (the slice constraint set)
    :header-rows: 1
@@ -555,8 +568,8 @@ drives the test enable of every clock gate. Chain 0 holds 2,436 flops and chains
 delivers its input as it was and chains 1 to 3 inverted. The chains are stitched
 in placement order, with no lock-up latches, since the slice has one clock. Each
 ``scan_out`` leaves through a buffer beside its pin. The scan shift simulation
-of the final slice netlist passes on all four chains (own checks on the layouts
-of record).
+of the rebuilt slice's final netlist passes on all four chains in 2,949 cycles
+with the polarities above.
 
 ``rst_n`` is a synchronous, active-low reset. It is captured in a flop at the
 pin like every other input, so the slice logic sees it one cycle later. The
@@ -570,21 +583,30 @@ Timing view accuracy
 ~~~~~~~~~~~~~~~~~~~~
 
 The slice's timing view (Liberty per corner, written from the extracted final
-layout) times the paths that a slice launches differently from the slice's own
-netlist with its parasitics. Its clock-to-output arcs are slower than the
-slice's own timing, which is pessimistic for setup at the top and optimistic for
-hold. The top's ECO rounds 5 and 6 give every hold path launched by a slice a
-margin for the gap, and flat timing across both levels passes (fifth flat run:
-setup +5.6 ps, hold +3.7 ps at SS and +2.9 ps at FF). A design that times the
-slice through the view alone must allow for the gap in the same way. The view is
-being corrected, and this table will be replaced after the rebuild.
+layout) is derived from the timer's block model. The plain model made the
+clock-to-output arcs slower than the slice's own timing, which is pessimistic
+for setup at the top and optimistic for hold, so the top's ECO rounds 5 and 6
+gave every hold path launched by a slice an extra margin (table below). The
+views stage now counts the port load once, gives each clock-to-output arc an
+early twin, measures the input checks with the slice's derates and adds clock
+and data slew axes (run record Slice timing view against flat timing). The
+rebuilt slice's views come from that stage.
 
-.. list-table:: Slice timing view against flat timing (runs/2026-12-26-top-eco-rounds.rst and runs/2026-12-26-eco-round6.rst)
+The rebuilt top gives the paths that a slice launches no extra hold margin
+(``TOP_SLICE_HOLD_EXTRA`` at its default of 0 ps at SS and FF), and flat timing
+across both levels passes (eighth flat run: setup +18.1 ps, hold +18.5 ps at SS
+and +5.0 ps at FF, functional mode). The only recorded comparison of the
+corrected view with flat timing is on the previous slice under the top of ECO
+round 6, where some port groups were still more than 3 ps apart. A design that
+times the slice through the view alone should keep a few ps of hold margin on
+paths that the slice launches, or time the subsystem flat as we do.
+
+.. list-table:: Previous slice timing view against flat timing, before the correction (runs/2026-12-26-top-eco-rounds.rst and runs/2026-12-26-eco-round6.rst)
    :header-rows: 1
 
    * - check
      - view against flat timing
-     - allowance in the top's ECO
+     - allowance in the top of ECO round 6
    * - hold at SS, paths launched by a slice
      - 17.6 to 20.5 ps optimistic (60 endpoints, fourth flat run's layout)
      - 28 ps margin
@@ -715,29 +737,42 @@ Runs behind the figures
      - what it is
      - record
      - built from
-   * - slice sign-off
-     - whole sign-off of the slice of the second back-end pass, both modes,
-       SIGNOFF PASS
-     - runs/2026-12-26-eco-round6.rst
-     - flow of commit ``313e406``, RTL of ``28da7f9``
-   * - slice views of the second pass
-     - LEF and Liberty per corner written from that slice
-     - runs/2026-12-25-second-pass.rst
+   * - slice sign-off of the rebuilt slice
+     - whole sign-off of the slice rebuilt on the revised port budgets, both
+       modes, SIGNOFF PASS
+     - runs/2026-12-26-rebudget.rst
+     - flow of commit ``990a6ea``, RTL of ``28da7f9``
+   * - slice views of the rebuilt slice
+     - LEF and Liberty per corner written from that slice by the corrected
+       views stage
+     - runs/2026-12-26-rebudget.rst, runs/2026-12-26-slice-view.rst
      - the same
+   * - top finish of the rebuilt top
+     - the finish stage's timing report of the top rebuilt from its clock tree
+       on those views with the two-round flow, extracted, slice views, after
+       the Vt swaps for the slice port budgets
+     - runs/2026-12-26-top-rebuild.rst
+     - ``make top-finish`` from the clock tree, RTL of ``28da7f9``
+   * - eighth flat run
+     - ``make flat-timing`` on the rebuilt slice and the rebuilt top, both modes,
+       SS and FF
+     - Slice port budget table, section Eighth run
+     - the same layouts
+   * - scan shift simulation and four-state reset simulation of the rebuilt
+       top's final netlist
+     - scan shift through every chain of both levels and the top's four-state
+       reset run, on the final netlists of the rebuilt slice and top, all
+       passing
+     - not yet in a run record
+     - the same layouts
    * - top sign-off after ECO round 6
-     - whole sign-off of the top, both modes, SIGNOFF PASS
+     - whole sign-off of the earlier top, built on the previous slice, both
+       modes, SIGNOFF PASS
      - runs/2026-12-26-eco-round6.rst
      - flow of commit ``97a175e``
-   * - top finish after ECO round 6
-     - the finish stage's timing report of that top, extracted, slice views
-     - runs/2026-12-26-eco-round6.rst
-     - the same
-   * - fifth flat run
-     - ``make flat-timing`` on both layouts of record
-     - Slice port budget table, section Fifth run
-     - the same
-   * - own checks on the same layouts
-     - ``make vt-final ir-sum checks``
+   * - own checks on the layouts of ECO round 6
+     - ``make vt-final ir-sum checks`` on the top of ECO round 6 and the slice
+       of the second back-end pass
      - runs/2026-12-26-eco-round6.rst
      - the same
    * - slice placement

@@ -666,8 +666,8 @@ outer rails meet the straps, makes the die 137.97 um tall. The floorplan reports
 53.7% with LEF areas. Placement brings it to 57.3%, with scan flops, 3,796 taps
 and end caps and 299 port buffers (floorplan check of ``make slice-ci``), inside
 the 5-point tolerance of the flow settings. The clock tree, the hold cells and
-the repairs after it take the final layout to 61.5% (slice sign-off,
-runs/2026-12-26-eco-round6.rst), which the sign-off limits do not bound.
+the repairs after it take the final layout to 61.6% (slice sign-off of the
+rebuilt slice), which the sign-off limits do not bound.
 
 .. list-table:: Slice as built
    :header-rows: 1
@@ -690,7 +690,7 @@ runs/2026-12-26-eco-round6.rst), which the sign-off limits do not bound.
      - M6 straps across the full width, 0.288 um wide, a VDD and VSS pair
        every 5.4 um
    * - utilization
-     - 53.7% at floorplan, 57.3% placed, 61.5% final
+     - 53.7% at floorplan, 57.3% placed, 61.6% final
    * - routing layers
      - M2 to M6, clock M4 to M6
 
@@ -851,18 +851,24 @@ stage then corrects what the builder leaves:
   slice pins by the slice's insertion delay at SS. The balance read -5.5 ps at
   the tree stage, on estimated wires.
 
+The counts and the balance in this list are those of the tree stage of the top
+of ECO round 6. The rebuilt top ran the same stage on the rebuilt slice's views,
+and its counts have not been taken.
+
 The tree is then marked do not touch, because timing repair swapped tree
-buffers to SLVT and took 46 ps off the top's registers. Each ECO round counts
+buffers to SLVT and took 46 ps off the top's registers. Before the global route,
+registers on a tree net that also feeds other branches get a leaf buffer of
+their own (17 registers in the top of ECO round 6, where the third ECO round
+made this move). Each of the two ECO rounds after the detailed route then sets
 the group pads again on the extracted wires against the mean arrival of the
-top's registers, and the third moved 17 registers that shared a tree net with
-another branch onto a leaf of their own (runs/2026-12-26-top-eco-rounds.rst).
-The final netlist of the top after ECO round 6 holds 1,795 clock buffers for
-both clocks, among them 645 group pads from the tree stage and 76 from the ECO
-rounds.
+top's registers (run record Top closure flow). The final netlist of the top
+after ECO round 6 held 1,795 clock buffers for both clocks, among them 645 group
+pads from the tree stage and 76 from its six ECO rounds. The clock buffers of
+the rebuilt top have not been counted.
 
 ``reg_clk`` enters on the north edge at x = 485.2 um, in the channel between
-columns 1 and 2, and drives a tree of 21 buffers to the 317 flops of the
-register port and the register side of the command crossing (scan chain 8).
+columns 1 and 2, and drives a tree of buffers (21 in the top of ECO round 6)
+to the 317 flops of the register port and the register side of the command crossing (scan chain 8).
 It is not balanced with ``clk``, because the two clocks are asynchronous and
 every crossing has a bound of one ``clk`` period (1,000 ps) with clock latency
 ignored.
@@ -889,12 +895,12 @@ Arrivals as built
 
 The table gives mean rise arrivals from the top's ``clk`` pin, or from the
 slice pin for the slice's own figures. The top's figures come from the finish
-report of the top after ECO round 6, which times the top with the slice views
-on extracted wires (runs/2026-12-26-eco-round6.rst). The slice's insertion delay
-is the middle of the minimum and maximum clock tree path in the slice's timing
-view of each corner, which is the figure the top balances against. The slice's
-sign-off measures the mean over its registers instead, which is 8 to 27 ps
-longer.
+report of the rebuilt top, which times the top with the rebuilt slice's views
+on extracted wires (run record Top rebuilt on the revised slice). The slice's
+insertion delay is the middle of the minimum and maximum clock tree path in
+the slice's timing view of each corner, which is the figure the top balances
+against. The slice's sign-off measures the mean over its registers instead,
+which is 4 to 17 ps longer.
 
 .. list-table:: Clock arrivals, ``clk`` (ps)
    :header-rows: 1
@@ -905,67 +911,68 @@ longer.
      - FF
      - run
    * - slice insertion delay, timing view
-     - 311.8
-     - 232.3
-     - 187.1
-     - slice views of the second pass
+     - 327.7
+     - 242.9
+     - 193.9
+     - slice views of the rebuilt slice, as the top finish of the rebuilt top reads them
    * - slice registers from the slice pin, mean
-     - 338.7
-     - 246.3
-     - 195.0
-     - slice sign-off (shift mode, no pin latency)
+     - 344.7
+     - 250.6
+     - 198.3
+     - slice sign-off of the rebuilt slice, less the pin latency
    * - slice pins in the top, mean
-     - 377.4
-     - 298.3
-     - 253.8
-     - top finish, ECO round 6
+     - 400.5
+     - 316.8
+     - 270.0
+     - top finish of the rebuilt top
    * - slice pins in the top, earliest to latest
-     - 358.0 to 399.4
-     - 282.7 to 315.1
-     - 240.6 to 267.1
-     - top finish, ECO round 6
+     - 382.7 to 421.0
+     - 300.9 to 335.6
+     - 255.8 to 287.1
+     - top finish of the rebuilt top
    * - slice registers in the top (pins plus view insertion)
-     - 689.2
-     - 530.6
-     - 440.9
-     - top finish, ECO round 6
+     - 728.2
+     - 559.8
+     - 463.9
+     - top finish of the rebuilt top
    * - top registers, mean
-     - 700.4
-     - 534.1
-     - 439.4
-     - top finish, ECO round 6
+     - 722.0
+     - 551.0
+     - 454.8
+     - top finish of the rebuilt top
    * - top registers less slice registers
-     - 11.2
-     - 3.5
-     - -1.6
-     - top finish, ECO round 6
+     - -6.2
+     - -8.8
+     - -9.1
+     - top finish of the rebuilt top
    * - slice pin latency in the slice constraint set
-     - 150
-     - 110
-     - 90
+     - 377
+     - 298
+     - 254
      - constraints/urr_slice_func.sdc
 
 Flat timing times both trees together, each slice through its own netlist and
-wires (slice port budget table, Fifth run). There the slice registers' late
-arrival at SS averages 739.1 ps over the eight instances against 745.7 ps for
-the top's registers, and 470.6 against 466.8 ps at FF. The instances spread
-from 720.6 ps (``u_slice5``) to 759.3 ps (``u_slice6``) at SS, following the
-arrivals at their pins (362.3 to 402.0 ps). The column 2 pair is clocked
-latest, and its column buffer is the only BUFx12 of the four in the final
-netlist (the others are BUFx16f).
+wires (slice port budget table, Eighth run). There the slice registers' late
+arrival at SS averages 766.6 ps over the eight instances against 768.7 ps for
+the top's registers, and 489.9 against 483.2 ps at FF. The instances spread
+from 750.4 ps (``u_slice0``) to 785.6 ps (``u_slice6``) at SS, following the
+arrivals at their pins (387.2 to 424.0 ps). The column 2 pair is clocked
+latest, although all four column buffers are BUFx16f in the final netlist of
+the rebuilt top (in the top of ECO round 6 column 2 had a BUFx12).
 
-The slice constraint set gives ``clk`` a source latency at the slice pin of 150
-ps at SS, 110 ps at TT and 90 ps at FF in functional mode, and none in shift
-mode. These values were set before the top's tree was built and lie well below
-the measured arrivals at the pins. The port delays and the slice's registers
-are timed from the same clock, and every port delay counts from the mean
-register arrival, so the latency shifts both ends of a port path alike and moves
-no budget.
+The slice constraint set gives ``clk`` a source latency at the slice pin of 377
+ps at SS, 298 ps at TT and 254 ps at FF in both modes, the mean arrivals at the
+eight pins in the top of ECO round 6. The rebuilt top delivers the clock 23.5 ps
+later on average at SS. The port delays and the slice's registers are timed
+from the same clock, and every port delay counts from the mean register
+arrival, so the latency shifts both ends of a port path alike and moves no
+budget.
 
-Clock-pin slew at TT is at most 36.1 ps on the slice's registers (slice
-sign-off) and 37.8 ps on the top's (top sign-off after ECO round 6), against
-60 ps. The slice clock pins themselves see up to 71.2 ps at TT and 77.5 ps at
-SS (``u_slice1/clk``, top finish report).
+Clock-pin slew at TT is at most 49.8 ps on the slice's registers (slice sign-off
+of the rebuilt slice) and 37.8 ps on the top's (top sign-off after ECO round 6), against
+60 ps. The slice clock pins themselves see up to 59.2 ps at TT and 66.8 ps at
+SS (``u_slice4/clk``, top finish of the rebuilt top), and at SS two of the
+6,504 clock pins that the finish reads are over 60 ps.
 
 In scan shift mode (``scan_en`` = 1) both clocks run at 10 ns through the same
 trees, under each level's shift constraints. The top's chains 0 to 7 are on
@@ -1236,5 +1243,6 @@ model, or 40 mW per slice. A bank's SRAM pair then draws 10 mW on 57.5 x 84.0
 um, about 2.1 W/mm2 (estimate), the densest load under the grid. If the top
 exceeds its share, the bump pitch over the SRAM rows is tightened first.
 
-Static IR drop has not been run at either level yet, and neither has a power
-analysis, so this section gives no measured drop.
+The sign-off run of each level computes the static drop and the power, and
+the Condor-URR integration notes (Power and IR drop, Power pins) give the
+measured figures.
