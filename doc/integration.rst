@@ -23,7 +23,7 @@ Subsystem
 Outline and keep-out
 ~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Subsystem outline (top sign-off after ECO round 6)
+.. list-table:: Subsystem outline (top sign-off of the rebuilt top)
    :header-rows: 1
 
    * - item
@@ -40,7 +40,7 @@ Outline and keep-out
    * - power
      - M1 and M2 rails, M5 to M7 straps, M8 and M9 mesh under the bumps
    * - timing, functional mode
-     - setup +7.1 ps at SS, hold +18.6 / +14.6 / +2.5 ps at SS / TT / FF
+     - setup +22.5 ps at SS, hold +21.6 / +15.4 / +5.0 ps at SS / TT / FF
 
 The keep-out is reserved for the chip's PLL and its supply filter. Inside it the
 subsystem has no cells, no rows and no wires on M1 to M7, as a placement
@@ -102,7 +102,7 @@ registers, so the chip sees the budget in full only if it clocks the flops on
 the other side of each port at that mean arrival. The block's insertion delay to
 that mean is given here for the chip's tree to balance against.
 
-.. list-table:: Insertion delay from the clock pin to the mean register arrival, ps (top sign-off after ECO round 6)
+.. list-table:: Insertion delay from the clock pin to the mean register arrival, ps (top sign-off of the rebuilt top)
    :header-rows: 1
 
    * - clock
@@ -111,14 +111,14 @@ that mean is given here for the chip's tree to balance against.
      - FF
      - registers
    * - ``clk``
-     - 700.4
-     - 534.1
-     - 439.4
+     - 722.0
+     - 551.0
+     - 454.8
      - 6,073 in the top (the slices' registers are balanced to the same mean)
    * - ``reg_clk``
-     - 198.9
-     - 148.2
-     - 120.2
+     - 198.5
+     - 148.0
+     - 120.1
      - 317
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and each is
@@ -203,8 +203,8 @@ to 7 do the same through slices 4 to 7. Chain 8 holds the 317 ``reg_clk`` flops.
 No chain mixes the clocks, so there are no lock-up latches. The slice and top
 flops on one chain share the mean clock arrival, and flat timing checks the
 shift-mode hold across every link (eighth flat run: +12.7 ps at SS, +4.0 ps
-at FF). A synchronizer's first stage and the flop it feeds always stay together on
-a chain of the top, with the first stage first, so no chain ends on a first
+at FF). A synchronizer's first stage and the flop it feeds always stay together
+on a chain of the top, with the first stage first, so no chain ends on a first
 stage. The chains are stitched by placement, so the order within the top's share
 is the placement order and is given by the netlist.
 
@@ -266,7 +266,10 @@ under its 16 um pad (``make top-bumps``, flow/top/condor_urr_bumps.toml). The M8
 and M9 mesh carries only power, a VDD and VSS pair every 10 um on each layer
 with straps 1.6 um wide.
 
-.. list-table:: Power and IR drop (top sign-off after ECO round 6, own checks on the same layouts)
+The flat sum below was not run again on the rebuilt layouts, so that row still
+gives the figure of the top of ECO round 6 on the previous slice.
+
+.. list-table:: Power and IR drop (top sign-off of the rebuilt top, flat sum from own checks on the layouts of ECO round 6)
    :header-rows: 1
 
    * - figure
@@ -281,18 +284,18 @@ with straps 1.6 um wide.
    * - top drop, VSS
      - 1.77% (12.4 mV, in ``u_slice0``)
      - 2.5%
-   * - flat sum with the slice's drop (``make ir-sum``)
+   * - flat sum with the slice's drop (``make ir-sum``, layouts of ECO round 6)
      - 2.06% VDD, 1.94% VSS
      - 3%
    * - power at TT, bench run ``workload``
-     - 567.9 mW
+     - 566.8 mW
      -
 
 The power figure comes from the top testbench's ``workload`` run (spread traffic
 at two events per cycle, 46 us), with the top's own cells annotated from that
 run. Each slice counts with the 70.4 mW of the slice's own sign-off run, which
 uses the slice bench's ``hot`` run at one event per cycle into one slice, so the
-eight slices give 563.0 mW and the top's own cells 4.8 mW. Under spread traffic
+eight slices give 562.8 mW and the top's own cells 3.9 mW. Under spread traffic
 a slice takes a quarter of that rate, so the slices are counted at four times
 the event rate that the workload gives them. Of each slice's 70.4 mW, 62.6 mW is
 the SRAMs', which rests on their abstract model.
@@ -328,8 +331,8 @@ Outline, orientation and layers
 
 The slice routes on M1 to M6, so a design that places it may route its own
 signals over it on M7 only. In the subsystem the top's detailed route puts
-16,022 um of wire on M7 (top sign-off after ECO round 6), and its M7, M8 and M9
-power straps cross the slices as well.
+16,630 um of wire on M7 (top sign-off of the rebuilt top), and its M7, M8 and
+M9 power straps cross the slices as well.
 
 Only R0 and MX are allowed. Both keep the pins on a horizontal edge in their
 west-to-east order, which is what the spine's flow, the port budgets and the
@@ -638,9 +641,10 @@ only and no layout. Every figure that rests on it is an estimate:
 Some checks ran on part of the design or in part:
 
 - DRC ran 258 rules on the sign-off command's sample of windows: 738 of the
-  top's 3,686 and 68 of the slice's 336. Other windows were not checked.
-  Markers in rules that stock blocks also break are not judged (515,440 in 17
-  rules at the top, 48,545 in 14 at the slice).
+  top's 3,686 and 68 of the slice's 336, in the sign-off of each rebuilt
+  level. Other windows were not checked. Markers in rules that stock blocks
+  also break are not judged (516,492 in 17 rules at the top, 49,102 in 14 at
+  the slice).
 - LVS traced metal and vias to the cells' pins and extracted no devices, since
   ASAP7 has no LVS deck. At the top the slices are traced to their pins only,
   and each slice's inside is checked in the slice's run.
@@ -655,9 +659,10 @@ Not run:
 - Dynamic IR drop and electromigration. Both levels were analysed for static
   drop only, with ideal sources at the bumps or pins and no package model.
 - A complete ``make signoff`` from a clean checkout with the current flow. The
-  layouts of record were built stage by stage, and a clean build of the slice
-  now uses a setup margin of 20 ps in its ECO stage against the 5 ps of the
-  slice of record (runs/2026-12-26-eco-round6.rst).
+  rebuilt slice was built from placement in an existing build folder, and the
+  rebuilt top from its clock tree. The top's finish and GDS ran by the make
+  recipes' commands in a folder of their own and were then copied into the
+  build folder (run record Top rebuilt on the revised slice).
 - A release run of the sign-off command. At a release the slice's extra
   testbench run ``wrap`` does not count. The slice's main runs alone caught 26
   of 30 mutants against a bar of 26 in the bench and mutant run of 26 December
@@ -765,6 +770,10 @@ Runs behind the figures
        passing
      - not yet in a run record
      - the same layouts
+   * - top sign-off of the rebuilt top
+     - whole sign-off of the rebuilt top, both modes, SIGNOFF PASS
+     - runs/2026-12-26-top-rebuild.rst
+     - the top finish of the rebuilt top
    * - top sign-off after ECO round 6
      - whole sign-off of the earlier top, built on the previous slice, both
        modes, SIGNOFF PASS

@@ -565,15 +565,17 @@ The top's report collector holds 4,536 of its 6,390 flops (751 in the column 0
 station, 1,130 or 1,131 in each of the others and 394 in the output stage),
 since each station buffers two whole reports per slice.
 
-The back end adds cells to both levels. Counted in the final netlists of the
-layouts of record (the slice of the second back-end pass, the top after ECO
-round 6), without taps, SRAMs and slices, the slice has 53,206 cells and the
-top 30,109, as the placement check of each level's sign-off run also reads.
+The back end adds cells to both levels. The table counts the final netlists of
+the slice of the second back-end pass and the top of ECO round 6, without taps,
+SRAMs and slices, which gives 53,206 cells for the slice and 30,109 for the top,
+as the placement check of each level's sign-off run also read. The rebuilt
+levels have 53,420 (slice sign-off of the rebuilt slice) and 27,790 (top
+sign-off of the rebuilt top), and their breakdown has not been counted.
 Hold cells make up half of the growth. Every scan link is a flop output straight
 into the next flop's scan input, with little hold slack at FF, so most links
 take a delay cell.
 
-.. list-table:: Cells from synthesis to the final layout
+.. list-table:: Cells from synthesis to the final layout (slice of the second back-end pass, top of ECO round 6)
    :header-rows: 1
 
    * - cells
@@ -622,9 +624,10 @@ take a delay cell.
      - 0
      - 17,777
 
-The subsystem as built therefore has 8 x 53,206 + 30,109 = 455,757 cells
-besides its 48,145 taps and 64 SRAMs. Every level stays under its ceiling in
-the sign-off limits, which counts synthesized cells.
+The subsystem of the second back-end pass and ECO round 6 therefore had
+8 x 53,206 + 30,109 = 455,757 cells besides its 48,145 taps and 64 SRAMs. Every
+level stays under its ceiling in the sign-off limits, which counts synthesized
+cells.
 
 Floorplan
 ---------
@@ -751,7 +754,7 @@ The global route of the placed top (``make top-congestion``, with the channels
 at 11.88 um) finds 391 nets through the pinch, against about 600 in the design
 review (R10), with no overflow on any layer of the top (5.5% of all routing
 resources used) and nothing on M7. The detailed route of the final layout puts
-16,022 um of wire on M7, over the slices (top sign-off after ECO round 6).
+16,630 um of wire on M7, over the slices (top sign-off of the rebuilt top).
 
 .. list-table:: Global-route use of the pinch (``make top-congestion``)
    :header-rows: 1
@@ -969,7 +972,7 @@ arrival, so the latency shifts both ends of a port path alike and moves no
 budget.
 
 Clock-pin slew at TT is at most 49.8 ps on the slice's registers (slice sign-off
-of the rebuilt slice) and 37.8 ps on the top's (top sign-off after ECO round 6), against
+of the rebuilt slice) and 38.2 ps on the top's (top sign-off of the rebuilt top), against
 60 ps. The slice clock pins themselves see up to 59.2 ps at TT and 66.8 ps at
 SS (``u_slice4/clk``, top finish of the rebuilt top), and at SS two of the
 6,504 clock pins that the finish reads are over 60 ps.
