@@ -266,10 +266,7 @@ under its 16 um pad (``make top-bumps``, flow/top/condor_urr_bumps.toml). The M8
 and M9 mesh carries only power, a VDD and VSS pair every 10 um on each layer
 with straps 1.6 um wide.
 
-The flat sum below was not run again on the rebuilt layouts, so that row still
-gives the figure of the top of ECO round 6 on the previous slice.
-
-.. list-table:: Power and IR drop (top sign-off of the rebuilt top, flat sum from own checks on the layouts of ECO round 6)
+.. list-table:: Power and IR drop (top sign-off of the rebuilt top, flat sum from ``make ir-sum`` on the rebuilt layouts)
    :header-rows: 1
 
    * - figure
@@ -284,7 +281,7 @@ gives the figure of the top of ECO round 6 on the previous slice.
    * - top drop, VSS
      - 1.77% (12.4 mV, in ``u_slice0``)
      - 2.5%
-   * - flat sum with the slice's drop (``make ir-sum``, layouts of ECO round 6)
+   * - flat sum with the slice's drop (``make ir-sum``, rebuilt layouts)
      - 2.06% VDD, 1.94% VSS
      - 3%
    * - power at TT, bench run ``workload``
@@ -761,14 +758,14 @@ Runs behind the figures
    * - eighth flat run
      - ``make flat-timing`` on the rebuilt slice and the rebuilt top, both modes,
        SS and FF
-     - Slice port budget table, section Eighth run
+     - Slice port budget table, section Eighth and ninth runs
      - the same layouts
    * - scan shift simulation and four-state reset simulation of the rebuilt
        top's final netlist
      - scan shift through every chain of both levels and the top's four-state
        reset run, on the final netlists of the rebuilt slice and top, all
-       passing
-     - not yet in a run record
+       passing, with ``make ir-sum``
+     - runs/2026-12-26-top-rebuild.rst (Sign-off)
      - the same layouts
    * - top sign-off of the rebuilt top
      - whole sign-off of the rebuilt top, both modes, SIGNOFF PASS

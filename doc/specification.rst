@@ -955,7 +955,7 @@ which is 4 to 17 ps longer.
      - constraints/urr_slice_func.sdc
 
 Flat timing times both trees together, each slice through its own netlist and
-wires (slice port budget table, Eighth run). There the slice registers' late
+wires (slice port budget table, Eighth and ninth runs). There the slice registers' late
 arrival at SS averages 766.6 ps over the eight instances against 768.7 ps for
 the top's registers, and 489.9 against 483.2 ps at FF. The instances spread
 from 750.4 ps (``u_slice0``) to 785.6 ps (``u_slice6``) at SS, following the
