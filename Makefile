@@ -78,22 +78,38 @@ ci-vt: $(BUILD)/slice/1_synth.v $(BUILD)/top/1_synth.v
 RELEASE ?= 1
 SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release,--record)
 
-signoff: signoff-slice signoff-top signoff-own
-	@failed=0; for step in slice_signoff top_signoff own_checks; do \
+# Two lanes: the top's stages up to the clock tree beside the slice, the top
+# from its clock tree beside the slice's sign-off, and the own checks of the
+# final layouts beside the top's sign-off, one at a time. The IR sum reads
+# both sign-off runs, so it comes last.
+signoff:
+	@rm -f $(foreach step,slice_signoff top_signoff own_checks ir_sum,$(BUILD)/$(step).status)
+	@$(MAKE) --no-print-directory -j 2 signoff-slice signoff-top signoff-own; \
+	failed=0; for step in slice_signoff top_signoff own_checks ir_sum; do \
 	  status=$$(cat $(BUILD)/$$step.status 2>/dev/null || echo missing); \
 	  echo "$$step: exit status $$status"; test "$$status" = 0 || failed=1; \
 	done; test $$failed = 0
 
+.PHONY: signoff-slice signoff-top signoff-own signoff-own-layout signoff-ir
 signoff-slice: $(BUILD)/slice/final.gds $(SLICE_VIEWS)
+	@rm -f $(BUILD)/slice_signoff.status
 	signoff run signoff/urr_slice.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/slice_signoff; \
 	  echo $$? > $(BUILD)/slice_signoff.status
 
 signoff-top: signoff-slice $(TOP_DIR)/final.gds
+	@rm -f $(BUILD)/top_signoff.status
 	signoff run signoff/condor_urr.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/top_signoff; \
 	  echo $$? > $(BUILD)/top_signoff.status
 
-signoff-own: signoff-top
-	$(MAKE) -k flat-timing checks ir-sum vt-final; echo $$? > $(BUILD)/own_checks.status
+signoff-own: signoff-own-layout signoff-ir
+
+signoff-own-layout: $(BUILD)/slice/final.gds $(SLICE_VIEWS) $(TOP_DIR)/final.gds
+	@rm -f $(BUILD)/own_checks.status
+	$(MAKE) -j 1 -k flat-timing checks vt-final; echo $$? > $(BUILD)/own_checks.status
+
+signoff-ir: signoff-slice signoff-top
+	@rm -f $(BUILD)/ir_sum.status
+	$(MAKE) ir-sum; echo $$? > $(BUILD)/ir_sum.status
 
 .PHONY: vt-final
 vt-final: $(BUILD)/slice/final.v $(TOP_DIR)/final.v

@@ -68,6 +68,41 @@ lassign [dict get $pin_slews $corner] clock_slew data_slew
 set_input_transition $clock_slew [get_ports clk]
 set_input_transition $data_slew $data_inputs
 
+# Mean register insertion
+#
+# The view gives only the earliest and the latest register behind the clock
+# pin, while the slice's port budgets count from the mean late arrival over
+# its registers. The top's port budget check reads that mean from here, with
+# the derates in, as flat timing takes it.
+sta::find_requireds
+set late_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq {}} {
+    continue
+  }
+  set times {}
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    if {[lindex $key 0] eq "clk"} {
+      lappend times $time
+    }
+  }
+  if {$times eq {}} {
+    error "[get_full_name $pin]: no clk arrival"
+  }
+  lappend late_arrivals [tcl::mathfunc::max {*}$times]
+}
+if {$late_arrivals eq {}} {
+  error "no register clock pin with a clk arrival"
+}
+set mean_late [expr {1e12 * [tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}]
+set handle [open $view_dir/urr_slice_$corner.insertion w]
+puts $handle "# Mean late clk arrival over the slice's [llength $late_arrivals] registers after its clk pin at $corner, ps (13_views.tcl)"
+puts $handle [format "mean_late_register_insertion_ps %.1f" $mean_late]
+close $handle
+puts [format "mean late register insertion %.1f ps over %d registers" $mean_late [llength $late_arrivals]]
+
 # Timing model
 #
 # write_timing_model sets the derates aside, so its arcs carry none and the

@@ -41,6 +41,52 @@ global_placement -timing_driven -routability_driven \
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Scan input buffers
+#
+# buffer_ports runs before the stitching, when the scan inputs have no loads
+# yet, so it leaves them unbuffered, and sign-off wants a buffer at every
+# port that switches. In the clean build, hold repair later put a delay cell
+# at two of the four pins and none at the other two, which the Vt stage then
+# had to buffer on the routed database (four shorts at the pins). Each scan
+# input gets its buffer here, beside its pin, and the repairs and the
+# legalizer treat it as any other cell.
+set port_buffer BUFx2_ASAP7_75t_$asap7_primary_suffix
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set scan_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match "${slice_scan_in}\\\[*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "[$bterm getName] is not connected after scan stitching"
+  }
+  set load_pins {}
+  foreach iterm [$net getITerms] {
+    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $load_pins] == 0} {
+    error "[$bterm getName] has no load after scan stitching"
+  }
+  insert_buffer -buffer_cell $port_buffer -load_pins $load_pins -buffer_name scan_input \
+    -net_name scan_input_net
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[llength [$net getITerms]] != 1 || [[$inst getMaster] getName] ne $port_buffer} {
+    error "[$bterm getName]: no buffer after insert_buffer"
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$buffer_master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "scan input buffer [$inst getName] for [$bterm getName]"
+  incr scan_buffers
+}
+if {$scan_buffers != $slice_scan_chains} {
+  error "$scan_buffers scan input buffers for $slice_scan_chains chains"
+}
+
 estimate_parasitics -placement
 check_constraints "after scan stitching"
 

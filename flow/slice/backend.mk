@@ -75,7 +75,8 @@ $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.gds &: \
 slice-views: $(SLICE)/views/urr_slice.lef
 
 SLICE_VIEWS := $(SLICE)/views/urr_slice.lef $(SLICE)/views/final.v \
-  $(foreach corner,SS TT FF,$(SLICE)/views/urr_slice_$(corner).lib $(SLICE)/views/urr_slice_$(corner).spef)
+  $(foreach corner,SS TT FF,$(SLICE)/views/urr_slice_$(corner).lib $(SLICE)/views/urr_slice_$(corner).spef \
+  $(SLICE)/views/urr_slice_$(corner).insertion)
 STAMP_INPUTS_slice_views := $(SLICE_COMMON) flow/slice/13_views.tcl $(SLICE_SDC)
 $(SLICE_VIEWS) &: $(SLICE)/final.odb $(SLICE)/final.v $(BUILD)/stamps/slice_views.hash
 	$(call slice_openroad,13_views,FLOW_CORNERS=SS URR_CORNER=SS ABSTRACT_LEF=1)

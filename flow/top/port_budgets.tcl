@@ -6,10 +6,27 @@ namespace eval ::slice_budgets {
 
 # Mean late clock arrival at the slice's registers after its clk pin, at SS.
 # The timing view gives only the earliest and the latest register, so the
-# figure is taken from flat timing (seventh flat run: 773.3 ps at the
-# registers of u_slice1 against 410.1 ps at its pin, the same 363.2 ps at
-# every instance). It has to be measured again when the slice is rebuilt.
-set slice_register_insertion 363.2
+# slice's view stage writes the mean beside the view (13_views.tcl, with the
+# derates in and the clock pin at the view's slew), and it is added to the
+# late arrival at each instance's clk pin. On the layouts of the ninth flat
+# run this read 750.9, 775.4, 752.2 and 764.3 ps at u_slice0, 1, 4 and 7,
+# against flat timing's 750.4, 773.3, 752.1 and 760.8 ps (0.1 to 3.5 ps
+# late). The fixed figure used before, from the seventh flat run, read 4.4
+# to 5.0 ps early there.
+proc read_register_insertion {file} {
+  if {![file readable $file]} {
+    error "$file: no mean register insertion of the slice"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^mean_late_register_insertion_ps ([0-9.]+)$} $text -> value]} {
+    error "$file: no mean_late_register_insertion_ps line"
+  }
+  return $value
+}
+set slice_register_insertion [read_register_insertion $::env(SLICE_VIEWS)/urr_slice_SS.insertion]
+puts "slice mean late register insertion at SS: $slice_register_insertion ps"
 
 # Budgets of the functional mode, as sign-off reads the slice constraints
 proc slice_port_budgets {ports} {
@@ -117,8 +134,11 @@ proc meet_port_budgets {guard hold_margin handle} {
   foreach slice $slices {
     set instance [get_full_name $slice]
     set clock_pin [get_pins $instance/clk]
-    set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
-    set register_arrival [expr {1e12 * [dict get $arrivals clk SS] + $::slice_register_insertion}]
+    set late [::clock_arrival::edges [lindex [$clock_pin vertices] 0] rise max]
+    if {![dict exists $late [list clk SS rise]]} {
+      error "no late clk arrival at $instance/clk at SS"
+    }
+    set register_arrival [expr {1e12 * [dict get $late [list clk SS rise]] + $::slice_register_insertion}]
     foreach port $ports {
       set budget [dict get $budgets $port]
       if {[dict exists $budget clock] || [dict exists $budget case] || ![dict exists $budget max]} {
