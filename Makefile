@@ -11,8 +11,11 @@ RTL_COMMON := rtl/common/urr_pkg.sv $(filter-out rtl/common/urr_pkg.sv,$(wildcar
 RTL_SLICE := $(wildcard rtl/slice/*.sv)
 RTL_TOP := $(wildcard rtl/top/*.sv)
 
-# content stamps: a stage reruns when the content of its inputs changes, not their dates
-$(BUILD)/stamps/%.hash: FORCE
+# content stamps: a stage reruns when the content of its inputs changes, not their dates.
+# The inputs are prerequisites too, so that in a parallel make a stamp waits for
+# the files that other stages build (it read 6_repair.odb before it existed).
+.SECONDEXPANSION:
+$(BUILD)/stamps/%.hash: FORCE $$(STAMP_INPUTS_$$*)
 	@scripts/stamp $@ $(STAMP_INPUTS_$*)
 
 include $(wildcard flow/slice/slice.mk flow/slice/backend.mk flow/top/top.mk flow/top/backend.mk model/model.mk \
