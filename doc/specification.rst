@@ -667,7 +667,9 @@ SRAMs, so the core needs 16,749 / 0.53 = 31,602 um2. At the width of 230.04 um
 0.27 um, or 137.43 um. One free row at the north and south edges, where the
 outer rails meet the straps, makes the die 137.97 um tall. The floorplan reports
 53.7% with LEF areas. Placement brings it to 57.3%, with scan flops, 3,796 taps
-and end caps and 299 port buffers (floorplan check of ``make slice-ci``), inside
+and end caps and 304 port buffers, four of them on the scan inputs (floorplan
+check of ``make slice-ci``, and the buffers on port nets counted in its
+placement database, at commit ``809ad2b``), inside
 the 5-point tolerance of the flow settings. The clock tree, the hold cells and
 the repairs after it take the final layout to 61.6% (slice sign-off of the
 rebuilt slice), which the sign-off limits do not bound.

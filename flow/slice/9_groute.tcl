@@ -36,7 +36,22 @@ report_stage $handle "after global route"
 # Repair with global-route parasitics, rerouting only what moved. Extracted
 # slews on the long high-fanout nets came out up to a quarter over this
 # estimate, so the slew and load repair keeps well under the limits.
-repair_design -slew_margin 30 -cap_margin 20
+#
+# On global-route parasitics, repair_design legalizes its new buffers as it
+# goes, within 500 sites and 100 rows. A buffer that it puts low in a bank
+# channel belongs to no channel fence yet, so the nearest site it may take is
+# above the SRAMs, and the legalizer stops (DPL-0036, 25 buffers in a clean
+# build, none in earlier ones). Those buffers then join their channel's fence,
+# the stage's own legalization places them, and the repair goes on.
+set attempts 0
+while {[catch {repair_design -slew_margin 30 -cap_margin 20} message]} {
+  if {![string match *DPL-0036* $message] || [incr attempts] > 3} {
+    error "repair_design: $message"
+  }
+  puts "repair_design stopped on legalizing its buffers ($message)"
+  join_channel_fences
+  detailed_placement -max_displacement {60 30}
+}
 join_channel_fences
 global_route -start_incremental
 detailed_placement -max_displacement {60 30}

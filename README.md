@@ -112,7 +112,7 @@ inputs changes.
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
 | `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps and port buffers on the routed database, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, fill and the assembled subsystem GDS, on the slice views |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode (`build/slice_signoff`, `build/top_signoff`), then flat timing, the scan and four-state simulations and the flat IR sum |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode at the release bars (`build/slice_signoff`, `build/top_signoff`; `RELEASE=0` records the figures in `runs/signoff.csv` instead), flat timing, the scan and four-state simulations, the SLVT share and the flat IR sum; two lanes, so set `THREADS` to about half the cores |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
 | `make view-check` | the top timed through the slice's views against flat timing at SS, TT and FF, by port group (`make view-check-cases` shows it failing on a view of the wrong corner) |
 | `make checks`, `make ir-sum` | scan shift through every chain of both final netlists, the four-state reset simulation, the flat IR-drop sum; `make checks-cases` and `make flat-timing-cases` show each check failing on its bad inputs |
