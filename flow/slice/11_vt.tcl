@@ -87,6 +87,153 @@ foreach pin [sta::endpoints] {
   }
 }
 puts "Vt swaps: $swapped"
+
+# Clock pin slew at TT
+#
+# Sign-off bounds the slew at every clock pin at TT (60 ps), and a clean
+# build read 60.1 ps at one register of a leaf net. A leaf buffer whose
+# loads read over slew_target at TT gets the faster Vt flavour of the same
+# footprint, kept only if the worst hold and setup slack of the slice stay
+# where they were or above the stage's margins.
+set slew_target 58.0
+proc tt_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes TT $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {- value} [regexp -all -inline {[\^v] [0-9.]+:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+proc worst_slacks {} {
+  global flow_corners
+  set setup {}
+  set hold {}
+  foreach corner $flow_corners {
+    lappend setup [sta::worst_slack -max -scene $corner]
+    lappend hold [sta::worst_slack -min -scene $corner]
+  }
+  return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+set slew_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [tt_slew $pin]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    dict set slew_drivers $cell [list [get_full_name $net] $slew]
+  }
+}
+set clock_swaps 0
+dict for {cell_name entry} $slew_drivers {
+  lassign $entry net_name slew
+  set cell [get_cells $cell_name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt] || [dict get $faster $vt] eq {}} {
+    puts [format "clock pin slew %.1f ps at TT on %s: %s has no faster flavour" $slew $net_name $cell_name]
+    continue
+  }
+  lassign [worst_slacks] setup_before hold_before
+  set option ${base}_ASAP7_75t_[lindex [dict get $faster $vt] 0]
+  replace_cell $cell [lindex [get_lib_cells */$option] 0]
+  set after 0.0
+  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set after [expr {max($after, [tt_slew $load])}]
+  }
+  lassign [worst_slacks] setup_after hold_after
+  if {$hold_after < min($hold_before, $hold_margin) || $setup_after < min($setup_before, $setup_margin)} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    puts [format "clock pin slew %.1f ps at TT on %s: %s to %s undone, setup %.1f ps, hold %.1f ps" \
+      $slew $net_name $cell_name $option $setup_after $hold_after]
+    continue
+  }
+  incr clock_swaps
+  puts [format "clock pin slew on %s: %s to %s, %.1f to %.1f ps at TT; setup %.1f, hold %.1f ps" $net_name \
+    $cell_name $option $slew $after $setup_after $hold_after]
+}
+puts "clock buffer Vt swaps: $clock_swaps"
+
+# Hold misses left by the ECO's route
+#
+# The ECO repairs hold with a margin on estimated wires for the nets that it
+# changes, and then routes every net again, which moved an SRAM data input
+# from +3.3 ps to -4.0 ps at FF in a clean build. The cells of the worst
+# hold path to an endpoint still under hold_target, from its launching flop
+# on, get slower Vt flavours of the same footprint, as long as every setup
+# path through the cell keeps setup_margin, so the routing stands.
+set hold_target 3.0
+set slower [dict create SL {L R} L {R} R {}]
+set hold_swaps 0
+foreach pin [sta::endpoints] {
+  if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $hold_target} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set before [get_property $pin slack_min]
+  set path_end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+  set cells {}
+  foreach path_pin [[$path_end path] pins] {
+    if {[$path_pin is_top_level_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [$path_pin instance]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {!$clock_cell && $inst ni $cells && [$inst getName] ne [[[sta::sta_to_db_pin $pin] getInst] getName]} {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    if {[get_property $pin slack_min] >= $hold_target} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    foreach option [dict get $slower $vt] {
+      set input_hold [lmap input $inputs {get_property $input slack_min}]
+      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_$option] 0]
+      set setup [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+      # a slower flop may need more hold at its own inputs
+      set input_ok 1
+      foreach input $inputs was $input_hold {
+        set now [get_property $input slack_min]
+        if {$was ne {} && $now ne {} && $now < min($was, $hold_target)} {
+          set input_ok 0
+        }
+      }
+      if {$setup < $setup_margin || !$input_ok} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      set master ${base}_ASAP7_75t_$option
+      incr hold_swaps
+      puts [format "%s on the hold path to %s: %s, hold %.1f ps, setup through it %.1f ps" [$inst getName] $name \
+        $master [get_property $pin slack_min] $setup]
+      if {[get_property $pin slack_min] >= $hold_target} {
+        break
+      }
+    }
+  }
+  puts [format "hold at %s: %.1f ps before, %.1f ps after" $name $before [get_property $pin slack_min]]
+}
+puts "Vt swaps for hold: $hold_swaps"
+
 foreach corner $flow_corners {
   puts [format "%s worst setup %.1f ps, worst hold %.1f ps" $corner [sta::worst_slack -max -scene $corner] \
     [sta::worst_slack -min -scene $corner]]
@@ -130,6 +277,8 @@ foreach bterm [$block getBTerms] {
   lappend changed_nets $net $buffer
   puts "input buffer [$inst getName] for [$bterm getName]"
 }
+set input_buffers [llength $new_buffers]
+
 if {[llength $new_buffers] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -192,6 +341,6 @@ if {[llength $new_buffers] > 0} {
     error "input buffers: $violations router violations or nets left unrouted"
   }
 }
-puts "input buffers added: [llength $new_buffers]"
+puts "input buffers added: $input_buffers"
 
 write_db $out_dir/11_vt.odb

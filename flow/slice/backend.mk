@@ -43,7 +43,7 @@ $(SLICE)/11_eco.odb: $(SLICE)/10_droute.odb $(BUILD)/stamps/slice_eco.hash
 STAMP_INPUTS_slice_vt := $(SLICE_COMMON) flow/slice/extract.tcl flow/slice/11_vt.tcl $(SLICE_SDC)
 $(SLICE)/11_vt.odb: $(SLICE)/11_eco.odb $(BUILD)/stamps/slice_vt.hash
 	$(call slice_openroad,extract,EXTRACT_FROM=$(SLICE)/11_eco.odb EXTRACT_TO=$(SLICE)/11_eco.spef)
-	$(call slice_openroad,11_vt,FLOW_CORNERS="SS FF" URR_CORNER=SS)
+	$(call slice_openroad,11_vt,FLOW_CORNERS="SS TT FF" URR_CORNER=SS)
 
 slice-finish: $(SLICE)/final.gds
 
