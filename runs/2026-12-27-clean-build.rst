@@ -1,7 +1,7 @@
 Clean build for the release run
 ===============================
 
-``make signoff THREADS=9`` (release bars) followed by ``make handoff`` in a
+``make signoff THREADS=9`` (release bars), and ``make handoff`` if that passes, in a
 clean clone of main, with its build folder started empty. The slice of the
 previous clean build stopped in its Vt stage (runs/2026-12-26-top-rebuild.rst,
 Clean build). This record gives what stopped this build and what was changed,
@@ -139,13 +139,159 @@ repair. After repair: setup +19.5 ps at SS, hold +2.6 ps at SS and -24.2 ps at
 FF, which the ECO on extracted wires repairs (the slice of record read +15.9,
 +1.8 and -27.7 ps at the same point).
 
+The slice's sign-off at 15b90e1
+-------------------------------
+
+With the global-route stage mended, the slice was built to GDS and its views
+written (04:25 to 06:11 UTC), and the slice's whole sign-off at the release
+bars ran beside the top's clock tree: SIGNOFF FAIL on two checks, every other
+check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this build
+     - slice of record
+   * - setup at SS
+     - +14.0 ps
+     - +11.5 ps
+   * - hold at SS / TT / FF
+     - +19.8 / +15.6 / **-4.0** ps
+     - +14.8 / +10.7 / +6.2 ps
+   * - clock-pin slew at TT
+     - **60.1 ps** (limit 60)
+     - 49.8 ps
+   * - port registers from the mean clock arrival
+     - 36.6 ps
+     - 35.6 ps
+   * - cells in the final layout
+     - 53,443
+     - 53,420
+   * - wire
+     - 509,636 um
+     - 509,575 um
+   * - power at TT
+     - 70.3 mW
+     - 70.4 mW
+   * - IR drop
+     - 0.18%
+     - 0.17%
+   * - mutants, main runs
+     - 26 of 30
+     - 26 of 30
+   * - figures against runs/signoff.csv (``record``)
+     - within 2%
+     - (recorded)
+
+- Hold at FF: one endpoint, ``lw_word[38]_reg/QN`` to
+  ``u_bank2.u_lim_ram.u_ram/wd_in[38]``, the SRAM's 50 ps hold time. The ECO
+  had repaired it to +3.3 ps on estimated wires, and its route of every net
+  took it to -4.0 ps; the flow's own timing after the route read the same
+  -4.0 ps.
+- Clock-pin slew: ``u_bank3.cb_row[0]_reg/CLK`` at the end of the leaf net
+  ``clknet_leaf_118_clk_regs`` (a ``BUFx12`` in LVT, seven registers and one
+  of the tree's balancing loads).
+
+Both are now mended in the Vt stage on the routed database
+(flow/slice/11_vt.tcl), since a change of flavour keeps each cell's footprint
+and needs no routing. A first try there put a delay cell in front of each
+hold miss and routed the new nets; the router stopped on DRT-1231 and, with
+the stage's fall-back, ended with 8 violations, so that way was dropped.
+
+- A leaf buffer whose registers read over 58 ps at TT takes the faster
+  flavour, kept only if the slice's worst setup and hold slack stay where they
+  were or above the stage's margins (10 and 5 ps).
+- The worst hold path to an endpoint under 3 ps takes slower flavours, from
+  its launching flop on, as long as every setup path through the cell keeps
+  10 ps and the cell's own inputs lose no hold.
+
+A trial on this build's ECO database: the leaf buffer to SLVT took the slew
+from 60.1 to 58.5 ps at TT; ``place7378`` to RVT took the SRAM input from -4.0
+to +0.6 ps at FF, and the port buffer ``input3`` to RVT took
+``eva_data_q[11]_reg/D`` from +2.8 to +4.9 ps. The launching flop
+``lw_word[38]_reg`` kept its LVT flavour: the stage undoes a swap that costs
+setup through the cell or hold at its own inputs, and the trial did not print
+which of the two it was. The inverter after the flop is RVT already. The SRAM
+input is left with 0.6 ps, short of the 3 ps that the stage aims at.
+
 This build
 ----------
 
-The build folder was started empty at ``809ad2b`` (02:27 UTC). After the stop
-in the global-route stage, ``make signoff`` was started again at ``15b90e1``
-in the same folder (04:25 UTC). The stages up to the clock tree have the same
-inputs by content in both commits, so make kept them, and the build went on
-from the global-route stage.
+The build folder was started empty at ``809ad2b`` (02:27 UTC). After each
+stop, ``make signoff`` was started again in the same folder, at ``15b90e1``
+(04:25 UTC) and at ``4e37af6`` (06:52 UTC). Make keeps every stage whose
+inputs have the same content in the new commit, so the second run went on
+from the slice's global-route stage and the third from its Vt stage.
 
-.. STATUS
+The slice's sign-off at 4e37af6
+-------------------------------
+
+The Vt stage did as in the trial: 4 swaps for output setup, the leaf buffer
+to SLVT (58.5 ps at TT), and ``place7378`` and ``input3`` to RVT. The finish,
+the GDS and the views followed, and the slice's whole sign-off at the release
+bars (``build/slice_signoff``) gave **SIGNOFF PASS**, 29 checks passed, none
+open (frozen, antenna, rebuilt, levels and faults not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build at ``4e37af6``
+     - slice of record
+   * - setup at SS
+     - +14.7 ps
+     - +11.5 ps
+   * - hold at SS / TT / FF
+     - +19.2 / +17.9 / +0.6 ps
+     - +14.8 / +10.7 / +6.2 ps
+   * - clock-pin slew at TT
+     - 58.5 ps
+     - 49.8 ps
+   * - port registers from the mean clock arrival
+     - 36.6 ps
+     - 35.6 ps
+   * - clock skew
+     - 113.5 ps
+     - 113.5 ps
+   * - cells at synthesis / in the final layout
+     - 38,941 / 53,443
+     - 38,941 / 53,420
+   * - cell area
+     - 8,116.1 um2
+     - 8,114.0 um2
+   * - utilization
+     - 61.6%
+     - 61.6%
+   * - wire
+     - 509,636 um
+     - 509,575 um
+   * - power at TT
+     - 70.3 mW
+     - 70.4 mW
+   * - IR drop
+     - 0.18%
+     - 0.17%
+   * - mutants, main runs
+     - 26 of 30, 20 of 20 in control logic
+     - 26 of 30, 20 of 20
+
+The hold of 0.6 ps at FF is the SRAM data input above: positive at sign-off,
+but with less than the 4 to 6 ps by which flat timing has read hold inside a
+slice worse than the slice alone. Flat timing of this build will show whether
+it holds.
+
+Where the build stood
+---------------------
+
+At the time of this record the top was in its global-route stage on the new
+slice's views (clock tree done at 07:11 UTC). The top's stages take about 1.5
+hours at nine threads, its sign-off about 1.5 hours, and flat timing, the scan
+and four-state simulations and the SLVT share run beside the sign-off; then
+the IR sum and ``make handoff``. None of these had run on this build, so the
+release run is not done, and the README's figures stay those of the slice and
+top of record.
+
+To go on, a checkout of ``4e37af6`` or of a later commit with the same flow
+files runs ``make signoff THREADS=9`` with ``build/`` linked to the same
+folder: make keeps every stage built here whose inputs have the same content.

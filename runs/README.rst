@@ -329,6 +329,36 @@ estimate. Area is the die.
      - 0
      - 31,739
      - 2026-12-26-top-rebuild
+   * - clean build at ``809ad2b``
+     - slice
+     - global route: stopped (DPL-0036 in ``repair_design``)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 2026-12-27-clean-build
+   * - clean build continued at ``15b90e1``, release bars
+     - slice
+     - sign-off, both modes: FAIL (hold, clock-pin slew)
+     - +14.0
+     - 0
+     - -4.0 (+19.8 at SS)
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-27-clean-build
+   * - clean build continued at ``4e37af6``, release bars
+     - slice
+     - sign-off, both modes: PASS
+     - +14.7
+     - 0
+     - +0.6 (+19.2 at SS)
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-27-clean-build
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

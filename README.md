@@ -73,12 +73,15 @@ Closed:
 Open:
 
 - No `make signoff` from a clean checkout has run to the end, so there is no
-  release run (`make signoff`, whose default is the release bars) and no
-  release 1.0. A clean build stops in the slice's `11_vt` stage, which puts
-  back the port buffers of `scan_in[0]` and `scan_in[3]` that setup repair
-  removes and then cannot route them without 4 shorts at the pins
-  (`runs/2026-12-26-top-rebuild.rst`, Clean build). The fix is to keep port
-  buffers out of the repair's reach and rebuild the slice.
+  release run and no release 1.0. The clean build of 2026-12-27
+  (`runs/2026-12-27-clean-build.rst`) met four faults in turn and each is
+  mended in the flow: unbuffered scan inputs, a stamp race in the two-lane
+  make, the global-route stage's repair stopping on its own legalization, and
+  a slice sign-off that failed on -4.0 ps of hold at FF and 60.1 ps of
+  clock-pin slew at TT. The slice of that build then passed its whole sign-off at the release bars
+  (hold +0.6 ps at FF, the thinnest margin). The top's stages, its sign-off,
+  flat timing, the own checks and `make handoff` of that build had not run at
+  the time of this status.
 - The slice's timing view agrees with flat timing within 3 ps on 75 of 84
   figures on the rebuilt top, and is 8.6 ps off at worst, on the scan inputs at
   FF (`make view-check`), so its 3 ps goal is not met.
@@ -110,7 +113,7 @@ inputs changes.
 | `make slice-place`, `make slice-repair` | slice synthesis, floorplan, power grid, scan, placement, placement repair |
 | `make slice-abstract` | slice LEF and one Liberty view per corner for the top |
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
-| `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps and port buffers on the routed database, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
+| `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps on the routed database for output setup, clock-pin slew and hold, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
 | `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, fill and the assembled subsystem GDS, on the slice views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode at the release bars (`build/slice_signoff`, `build/top_signoff`; `RELEASE=0` records the figures in `runs/signoff.csv` instead), flat timing, the scan and four-state simulations, the SLVT share and the flat IR sum; two lanes, so set `THREADS` to about half the cores |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
