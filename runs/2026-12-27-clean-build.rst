@@ -284,8 +284,10 @@ it holds.
 Where the build stood
 ---------------------
 
-At the time of this record the top was in its global-route stage on the new
-slice's views (clock tree done at 07:11 UTC). The top's stages take about 1.5
+At the time of this record the top was in its detailed route on the new
+slice's views: clock tree done at 07:11 UTC, global route with its repairs at
+07:32 UTC (setup +14.7 ps at SS, hold +17.0 ps at SS and +10.0 ps at FF, on
+global-route wires). The top's stages take about 1.5
 hours at nine threads, its sign-off about 1.5 hours, and flat timing, the scan
 and four-state simulations and the SLVT share run beside the sign-off; then
 the IR sum and ``make handoff``. None of these had run on this build, so the
