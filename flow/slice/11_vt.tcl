@@ -162,27 +162,52 @@ puts "clock buffer Vt swaps: $clock_swaps"
 # The ECO repairs hold with a margin on estimated wires for the nets that it
 # changes, and then routes every net again, which moved an SRAM data input
 # from +3.3 ps to -4.0 ps at FF in a clean build. The cells of the worst
-# hold path to an endpoint still under hold_target, from its launching flop
-# on, get slower Vt flavours of the same footprint, as long as every setup
+# hold path to an endpoint still under its target, from the endpoint back to
+# the launching flop, get slower Vt flavours of the same footprint, as long as every setup
 # path through the cell keeps setup_margin, so the routing stands.
+#
+# A path that starts at a slice register is timed again inside the top by
+# flat timing, which reads its hold worse than the slice alone does: the
+# clock reaches the slice pin with the slew of the top's branch instead of
+# the constraint set's input transition, and the branches of the slice's
+# tree start from the top's column buffer. The clean build of 4e37af6 had
+# +0.6 ps at FF on such a path in the slice and -2.2 ps in flat timing (2.8
+# ps worse), and earlier records read 4 to 6 ps. Such paths therefore take
+# hold_target_internal. A path from an input port keeps hold_target: flat
+# timing judges it against the port budgets, and its cells set the arcs of
+# the slice's timing view.
 set hold_target 3.0
+set hold_target_internal 8.0
 set slower [dict create SL {L R} L {R} R {}]
 set hold_swaps 0
 foreach pin [sta::endpoints] {
-  if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $hold_target} {
+  if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $hold_target_internal} {
     continue
   }
   set name [get_full_name $pin]
   set before [get_property $pin slack_min]
   set path_end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+  set path_pins [[$path_end path] pins]
+  set target $hold_target_internal
+  foreach path_pin $path_pins {
+    if {[$path_pin is_top_level_port]} {
+      set target $hold_target
+    }
+  }
+  if {$before >= $target} {
+    continue
+  }
   set cells {}
-  foreach path_pin [[$path_end path] pins] {
+  foreach path_pin $path_pins {
     if {[$path_pin is_top_level_port]} {
       continue
     }
-    set inst [$block findInst [get_full_name [$path_pin instance]]]
-    if {$inst eq "NULL"} {
-      continue
+    # by object, not by name: a name with a bus index such as
+    # lw_word[38]_reg is not found by name in the database, and the
+    # launching flop was skipped that way in the clean build of 4e37af6
+    set inst [sta::sta_to_db_inst [$path_pin instance]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "hold path to $name: no database instance for [get_full_name $path_pin]"
     }
     set clock_cell 0
     foreach iterm [$inst getITerms] {
@@ -195,7 +220,7 @@ foreach pin [sta::endpoints] {
     }
   }
   foreach inst $cells {
-    if {[get_property $pin slack_min] >= $hold_target} {
+    if {[get_property $pin slack_min] >= $target} {
       break
     }
     set master [[$inst getMaster] getName]
@@ -213,7 +238,7 @@ foreach pin [sta::endpoints] {
       set input_ok 1
       foreach input $inputs was $input_hold {
         set now [get_property $input slack_min]
-        if {$was ne {} && $now ne {} && $now < min($was, $hold_target)} {
+        if {$was ne {} && $now ne {} && $now < min($was, $target)} {
           set input_ok 0
         }
       }
@@ -225,7 +250,7 @@ foreach pin [sta::endpoints] {
       incr hold_swaps
       puts [format "%s on the hold path to %s: %s, hold %.1f ps, setup through it %.1f ps" [$inst getName] $name \
         $master [get_property $pin slack_min] $setup]
-      if {[get_property $pin slack_min] >= $hold_target} {
+      if {[get_property $pin slack_min] >= $target} {
         break
       }
     }
