@@ -47,6 +47,10 @@ set handle [open $top_build/12_finish_timing.rpt w]
 source flow/top/port_budgets.tcl
 meet_port_budgets 8.0 5.0 $handle
 
+# hold left under 8 ps by the last ECO round's route (hold_vt.tcl)
+source flow/top/hold_vt.tcl
+fix_hold_by_vt 8.0 10.0 $handle
+
 write_db $top_build/final.odb
 write_def $top_build/final.def
 write_verilog -remove_cells $fillers $top_build/final.v
