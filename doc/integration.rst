@@ -9,8 +9,16 @@ placing the slice alone in another design. The ports, their protocols and the
 registers are given in the Condor-URR interface document, and the function
 behind them in the Condor-URR specification.
 
+This is release 1.0 (commit ``43b36af``). Its release run
+(runs/2026-12-27-release-1.0.rst) built both levels in one build folder and
+signed each off at the release bars; flat timing across both levels missed two
+slice port hold budgets, ``lko_data`` by 11.5 ps and ``scan_out`` by 0.3 ps
+(section Release 1.0 below), so the subsystem is not signed off at this
+release.
+
 Every figure below names the run that made it, and the runs are listed with
-their records at the end. Both levels were rebuilt on the revised slice port
+their records at the end. Unless a table says it comes from the release run,
+its figures come from the layouts of record before it. Both levels were rebuilt on the revised slice port
 budgets, the revised clock latency in the slice constraint set and the corrected
 slice timing view. The slice was rebuilt from placement and signed off, and the
 top was then rebuilt from its clock tree on the slice's new views. Each table
@@ -595,11 +603,15 @@ rebuilt slice's views come from that stage.
 The rebuilt top gives the paths that a slice launches no extra hold margin
 (``TOP_SLICE_HOLD_EXTRA`` at its default of 0 ps at SS and FF), and flat timing
 across both levels passes (eighth flat run: setup +18.1 ps, hold +18.5 ps at SS
-and +5.0 ps at FF, functional mode). The only recorded comparison of the
-corrected view with flat timing is on the previous slice under the top of ECO
-round 6, where some port groups were still more than 3 ps apart. A design that
-times the slice through the view alone should keep a few ps of hold margin on
-paths that the slice launches, or time the subsystem flat as we do.
+and +5.0 ps at FF, functional mode). On the layouts of the release run, ``make
+view-check`` finds the view within 3 ps of flat timing on 61 of 84 figures
+(port group, corner, early or late): within 3.9 ps at SS, 3.5 ps at TT and
+8.3 ps at FF on every group but the scan ports (``qh_data`` late at FF, the
+view earlier), and 19.2 ps apart on the scan inputs at SS and 18.8 ps on the
+scan outputs at FF (release run record, The slice's timing view). A design
+that times the slice through the view alone should keep about 10 ps of hold
+margin on paths that the slice launches and 20 ps on the scan ports, or time
+the subsystem flat as the release run does.
 
 .. list-table:: Previous slice timing view against flat timing, before the correction (runs/2026-12-26-top-eco-rounds.rst and runs/2026-12-26-eco-round6.rst)
    :header-rows: 1
@@ -620,6 +632,52 @@ paths that the slice launches, or time the subsystem flat as we do.
    * - paths launched in the top
      - within 0.1 ps
      -
+
+Release 1.0
+-----------
+
+The release run of commit ``43b36af`` (runs/2026-12-27-release-1.0.rst) gives
+these figures for the hand-off. Where a table above names an earlier run, the
+release run's figure is within the differences that this table shows.
+
+.. list-table:: Release run figures
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - subsystem
+   * - sign-off at the release bars, both modes
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS
+     - +14.7 ps
+     - +11.5 ps (flat +11.5 ps)
+   * - hold at SS / TT / FF
+     - +19.2 / +17.9 / +3.2 ps
+     - +25.3 / +15.6 / +7.0 ps (flat +25.3 ps at SS, +2.8 ps at FF)
+   * - clock-pin slew at TT
+     - 58.5 ps at the registers
+     - 36.0 ps at the registers, 66.8 ps at ``u_slice4/clk``
+   * - power at TT
+     - 70.3 mW (bench run ``hot``)
+     - 566.8 mW (bench run ``workload``)
+   * - static IR drop
+     - 0.18%
+     - 1.89% at the top, 2.06% VDD and 1.94% VSS flat
+   * - slice port rows under their budget in flat timing
+     - 
+     - ``lko_data`` hold -11.5 ps (``u_slice6``), ``scan_out`` hold -0.3 ps
+       (``u_slice7``)
+
+The two rows are inside the subsystem: a slice output that reaches a top
+register clocked late by the top's clock group pads. The whole paths meet hold
+(flat timing passes every slack, +2.8 ps at FF at worst, and the top's own
+timing reads the ``lko_data[0]`` path at +36.5 ps at FF); what fails is the
+split of the path between the levels, since the top's part is shorter than the
+budget lets it be. They stand in signoff/pending until the top's flow repairs
+the hold budgets of slice outputs. A design that
+places the slice alone is not concerned by them, but must meet the slice's
+output hold budgets itself, which the top here does not yet do everywhere.
 
 Estimates, samples and what was not run
 ----------------------------------------
@@ -655,17 +713,11 @@ Not run:
 - Antenna checks, since the kit has no antenna rules.
 - Dynamic IR drop and electromigration. Both levels were analysed for static
   drop only, with ideal sources at the bumps or pins and no package model.
-- A complete ``make signoff`` from a clean checkout with the current flow. The
-  rebuilt slice was built from placement in an existing build folder, and the
-  rebuilt top from its clock tree. The top's finish and GDS ran by the make
-  recipes' commands in a folder of their own and were then copied into the
-  build folder (run record Top rebuilt on the revised slice).
-- A release run of the sign-off command. At a release the slice's extra
-  testbench run ``wrap`` does not count. The slice's main runs alone caught 26
-  of 30 mutants against a bar of 26 in the bench and mutant run of 26 December
-  2026 (``build/mut_1``, runs/2026-12-26-limit-write-gaps.rst), since the run
-  ``writes`` now spreads the beats of some limit writes, but no release run has
-  confirmed the figure.
+- A run of ``make signoff`` that takes an empty build folder to the end at one
+  commit. The release run's folder was started empty, and stages that the
+  flow's later commits left unchanged in content were kept from the commits
+  that built them (release run record, How the build came to be).
+- Flat timing at TT.
 
 Hand-off folder
 ---------------

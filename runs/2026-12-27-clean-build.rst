@@ -281,19 +281,100 @@ but with less than the 4 to 6 ps by which flat timing has read hold inside a
 slice worse than the slice alone. Flat timing of this build will show whether
 it holds.
 
-Where the build stood
----------------------
+Flat timing ahead of the top, and the Vt stage's name lookup
+------------------------------------------------------------
 
-At the time of this record the top was in its detailed route on the new
-slice's views: clock tree done at 07:11 UTC, global route with its repairs at
-07:32 UTC (setup +14.7 ps at SS, hold +17.0 ps at SS and +10.0 ps at FF, on
-global-route wires). The top's stages take about 1.5
-hours at nine threads, its sign-off about 1.5 hours, and flat timing, the scan
-and four-state simulations and the SLVT share run beside the sign-off; then
-the IR sum and ``make handoff``. None of these had run on this build, so the
-release run is not done, and the README's figures stay those of the slice and
-top of record.
+``make signoff THREADS=9`` was started again at ``4e37af6`` at 08:05 UTC. The
+top's detailed route had been cut off when the machine's session ended, and
+make began it again from the global-route
+database; the slice's sign-off ran again beside it and passed as before.
 
-To go on, a checkout of ``4e37af6`` or of a later commit with the same flow
-files runs ``make signoff THREADS=9`` with ``build/`` linked to the same
-folder: make keeps every stage built here whose inputs have the same content.
+To learn early whether the slice's +0.6 ps at FF would hold in flat timing,
+``make flat-timing`` ran on the clean slice's netlist and parasitics with the
+top of record (``/tmp`` output, not a record figure, since the top differs
+from this build's). Every judged slack passed but hold at FF in both modes:
+-2.2 ps over 7 endpoints, all ``u_bank2.u_lim_ram.u_ram/wd_in[38]`` of one
+instance or another (``u_slice4`` -2.2, ``u_slice0`` -1.7, ``u_slice1`` -0.9,
+``u_slice3`` -0.7, ``u_slice5`` -0.4 ps). The path is the same as in the
+slice's sign-off: ``lw_word[38]_reg`` (SDFHx1, LVT), an RVT inverter and
+``place7378``. In flat timing the slice's tree starts at the top's column
+buffer, whose output is the last common point of the two clock paths, and
+the clock reaches the slice pin with the slew of the top's branch rather than
+the constraint set's input transition; the path reads 2.8 ps worse in
+``u_slice4`` than in the slice alone.
+
+The Vt stage had not touched ``lw_word[38]_reg``, and printed no reason. A
+session on the stage's output database found it: the stage looked up each
+cell of the hold path by its name in the database, and a name with a bus
+index is stored there with escaped brackets, so the lookup came back empty and
+the flop was skipped. The same session swapped the flop alone to RVT: +9.5
+ps at the SRAM input, the flop's own D, SE and SI inputs 35.8, 223.6 and 20.3
+ps, setup through it 460.6 ps.
+
+Commit ``b8eb1c6`` changes the stage (flow/slice/11_vt.tcl):
+
+- each cell of the path is found by object, and a path cell that cannot be
+  found stops the stage instead of being skipped;
+- a hold path that starts at a slice register is repaired up to 8 ps at FF
+  instead of 3 ps, for the difference that flat timing reads. A path from an
+  input port keeps 3 ps, since flat timing judges it against the port
+  budgets and its cells set the arcs of the slice's timing view.
+
+A trial of the changed stage on a copy of the build's ECO database
+(``/var/cache/condor-exp``) made three hold swaps: ``input3`` (as before),
+``place7378`` and ``lw_word[38]_reg`` to RVT, +9.5 ps at the SRAM input, worst
+hold at FF 3.8 ps (``eva_data_q[12]_reg/D``, a path from an input port). The
+trial's finish and view stages gave a LEF and Liberty views at SS, TT and FF
+that are the same as the build's byte for byte, and the same insertion files,
+so the top's stages, which take those files by content, stand. Flat timing of
+the trial's slice with the top of record, func mode at FF: **FLAT TIMING PASS**.
+
+The run at b8eb1c6
+------------------
+
+The running make was stopped at 09:17 UTC, once the top's GDS of ``4e37af6``
+was written, and the checkout moved on to ``b8eb1c6``. A second make that was
+started from another checkout against the same build folder, to run
+``make view-check``, named the build folder by its absolute path. The stamps
+record each input by its path as well as its content, so that make found the
+slice abstract's stamp changed and began the abstract and the slice's Vt
+extraction again in the release build. It was stopped within a minute, and
+the release make with it, since the extraction had emptied the SPEF that the
+release make's Vt stage was reading. The abstract's LEF and SS Liberty,
+written again from the same placement database in a scratch folder, had the
+same SHA-256 as the stamps of the top's early stages record, so the top's
+stages stand. The release make was started once more at ``b8eb1c6``
+(09:23 UTC); it runs the slice's Vt stage, finish and views again, the
+abstract again, and keeps the top's stages.
+
+The top's hold at FF, and the run at 43b36af
+--------------------------------------------
+
+The top's finish at ``4e37af6`` read -0.7 ps of hold at FF on the final
+extraction, on the port path from ``rpt_ready`` to
+``u_reports.u_output.count[1]_reg``; before the second ECO round's route the
+worst hold at FF had been +5.4 ps. That round added a clock group pad on the
+capturing register's leaf, and the pad's routed wire came out later than its
+estimate. Flat timing of this build (the own checks of the run at
+``b8eb1c6``, kept in ``/var/cache/condor-urr-flat-b8eb1c6``) passed func mode at
+SS (setup +11.5 ps, hold +23.7 ps) and shift mode at SS, and read the same
+path at -5.2 ps at FF, with ``count[0]`` the second of two failing endpoints.
+The top's sign-off of that run was stopped before its timing checks.
+
+Commit ``43b36af`` adds a hold step to the top's finish (flow/top/hold_vt.tcl):
+every endpoint under 8 ps of hold at any corner on the final extraction gets
+slower Vt flavours of the same footprint on its worst path, from the endpoint
+back, each swap kept only if setup through the cell keeps 10 ps and its worst
+setup path neither starts nor ends at a slice pin, and, for a register, no
+path into it falls under 8 ps. The target covers the 4.5 ps by which flat
+timing read the ``rpt_ready`` path worse than the top's own timing. A trial
+on the finish's database (``/tmp`` output) made 16 swaps over 15 endpoints and
+left +7.2 ps at ``count[1]`` at FF, worst setup at SS unchanged at +11.5 ps.
+``make signoff`` was started again at ``43b36af`` (09:58 UTC); make reran the
+top's finish and GDS and kept every other stage.
+
+Where the build went
+--------------------
+
+The run at ``43b36af`` is the release run, recorded in
+runs/2026-12-27-release-1.0.rst with the commit that built each stage.

@@ -359,6 +359,56 @@ estimate. Area is the die.
      - 0
      - 31,739
      - 2026-12-27-clean-build
+   * - flat timing, clean slice at ``4e37af6`` with the top of record
+     - both
+     - flat timing: FAIL (hold at an SRAM data input, 7 endpoints)
+     - +18.2
+     - 0
+     - -2.2 (+21.6 at SS)
+     -
+     -
+     -
+     - 2026-12-27-clean-build
+   * - flat timing, clean build at ``b8eb1c6`` (top of ``4e37af6``)
+     - both
+     - flat timing: FAIL (hold from ``rpt_ready``, 2 endpoints)
+     - +11.5
+     - 0
+     - -5.2 (+23.7 at SS)
+     -
+     -
+     -
+     - 2026-12-27-clean-build
+   * - release run at ``43b36af``, release bars
+     - slice
+     - sign-off, both modes: PASS
+     - +14.7
+     - 0
+     - +3.2 (+19.2 at SS)
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-27-release-1.0
+   * - release run at ``43b36af``, release bars
+     - top
+     - sign-off, both modes: PASS
+     - +11.5
+     - 0
+     - +7.0 (+25.3 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-27-release-1.0
+   * - release run at ``43b36af``
+     - both
+     - flat timing: FAIL (two slice port hold rows; every slack passes)
+     - +11.5
+     - 0
+     - +2.8 (+25.3 at SS)
+     -
+     -
+     -
+     - 2026-12-27-release-1.0, doc/budget_table.rst
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from
