@@ -284,3 +284,10 @@ What failed, and what was not checked
 - DRC ran on the sign-off command's sample of windows, and LVS traced metal to
   the cells' pins with no device extraction, as in every earlier sign-off.
 - Flat timing ran at SS and FF, not at TT.
+
+Pictures
+--------
+
+runs/condor_urr_final.png and runs/urr_slice_final.png show the release run's
+final layouts. ``make top-picture`` and ``make slice-picture`` drew them from
+the final databases with flow/common/final_picture.tcl.
