@@ -71,37 +71,47 @@ set_input_transition $data_slew $data_inputs
 # Mean register insertion
 #
 # The view gives only the earliest and the latest register behind the clock
-# pin, while the slice's port budgets count from the mean late arrival over
-# its registers. The top's port budget check reads that mean from here, with
-# the derates in, as flat timing takes it.
+# pin, while the slice's port budgets count from the mean arrival over its
+# registers: the late arrival for setup and the early one for hold. The
+# top's port budget repairs read both means from here, with the derates in,
+# as flat timing takes them. The early mean is not the late one scaled by the
+# derates: flat timing on the release layouts read 672.8 ps early and 765.8 ps
+# late at u_slice6's registers at SS, a ratio of 0.879 against 0.95/1.05.
 sta::find_requireds
-set late_arrivals {}
+set arrivals [dict create max {} min {}]
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
   set edge [::clock_arrival::active_edge $vertex]
   if {$edge eq {}} {
     continue
   }
-  set times {}
-  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
-    if {[lindex $key 0] eq "clk"} {
-      lappend times $time
+  foreach side {max min} {
+    set times {}
+    dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+      if {[lindex $key 0] eq "clk"} {
+        lappend times $time
+      }
     }
+    if {$times eq {}} {
+      error "[get_full_name $pin]: no clk $side arrival"
+    }
+    dict lappend arrivals $side [tcl::mathfunc::$side {*}$times]
   }
-  if {$times eq {}} {
-    error "[get_full_name $pin]: no clk arrival"
-  }
-  lappend late_arrivals [tcl::mathfunc::max {*}$times]
 }
+set late_arrivals [dict get $arrivals max]
+set early_arrivals [dict get $arrivals min]
 if {$late_arrivals eq {}} {
   error "no register clock pin with a clk arrival"
 }
 set mean_late [expr {1e12 * [tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}]
+set mean_early [expr {1e12 * [tcl::mathop::+ {*}$early_arrivals] / [llength $early_arrivals]}]
 set handle [open $view_dir/urr_slice_$corner.insertion w]
-puts $handle "# Mean late clk arrival over the slice's [llength $late_arrivals] registers after its clk pin at $corner, ps (13_views.tcl)"
+puts $handle "# Mean late and early clk arrival over the slice's [llength $late_arrivals] registers after its clk pin at $corner, ps (13_views.tcl)"
 puts $handle [format "mean_late_register_insertion_ps %.1f" $mean_late]
+puts $handle [format "mean_early_register_insertion_ps %.1f" $mean_early]
 close $handle
-puts [format "mean late register insertion %.1f ps over %d registers" $mean_late [llength $late_arrivals]]
+puts [format "mean register insertion %.1f ps late, %.1f ps early, over %d registers" \
+  $mean_late $mean_early [llength $late_arrivals]]
 
 # Timing model
 #

@@ -51,6 +51,9 @@ meet_port_budgets 8.0 5.0 $handle
 source flow/top/hold_vt.tcl
 fix_hold_by_vt 8.0 10.0 $handle
 
+# the slice ports' hold shares as they stand after the swaps, written only
+meet_port_hold_budgets {SS FF} 8.0 30.0 {} $handle 0
+
 write_db $top_build/final.odb
 write_def $top_build/final.def
 write_verilog -remove_cells $fillers $top_build/final.v

@@ -54,10 +54,12 @@ $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef &: $(TOP_DIR)/9_groute.odb $(
 # group pads, setup, hold and slew repair, and a route of only the nets that
 # the round changed (flow/top/11_eco.tcl). The second reads the first's
 # layout, extracted here.
+TOP_INSERTION_FILES := $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/urr_slice_$(corner).insertion)
 STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
-  flow/slice/backend_procs.tcl \
+  flow/slice/backend_procs.tcl flow/top/port_budgets.tcl scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc \
   flow/slice/extract.tcl $(TOP_SDC) \
-  $(TOP_VIEW_FILES)
+  $(TOP_VIEW_FILES) $(TOP_INSERTION_FILES)
+$(BUILD)/stamps/top_eco.hash: $(TOP_INSERTION_FILES)
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef $(BUILD)/stamps/top_eco.hash
 	$(call top_backend,11_eco,FLOW_CORNERS="SS FF" ECO_ROUND=1 SLICE_HOLD_EXTRA="$(TOP_SLICE_HOLD_EXTRA)")
 	@cat $(TOP_DIR)/11_eco_timing.rpt
@@ -72,8 +74,8 @@ $(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
 # slice's and the cells' layouts merged in
 STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl flow/top/port_budgets.tcl flow/top/hold_vt.tcl \
   scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc flow/slice/extract.tcl $(TOP_SDC) $(TOP_VIEW_FILES) \
-  $(TOP_SLICE_VIEWS)/urr_slice_SS.insertion
-$(BUILD)/stamps/top_finish.hash: $(TOP_SLICE_VIEWS)/urr_slice_SS.insertion
+  $(TOP_INSERTION_FILES)
+$(BUILD)/stamps/top_finish.hash: $(TOP_INSERTION_FILES)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/11_eco2.odb \
   $(BUILD)/stamps/top_finish.hash
 	@mkdir -p $(TOP_LOGS)

@@ -95,6 +95,17 @@ proc port_share {pin direction clock register_arrival} {
   return [list $figure $cells]
 }
 
+# Mean late arrival at an instance's registers at SS, ps: the late arrival
+# at its clk pin plus the slice's mean late register insertion
+proc late_register_arrival {instance} {
+  set clock_pin [get_pins $instance/clk]
+  set late [::clock_arrival::edges [lindex [$clock_pin vertices] 0] rise max]
+  if {![dict exists $late [list clk SS rise]]} {
+    error "no late clk arrival at $instance/clk at SS"
+  }
+  return [expr {1e12 * [dict get $late [list clk SS rise]] + $::slice_register_insertion}]
+}
+
 # A -through search leaves its filter on the timer until the next search
 proc clear_path_filter {} {
   find_timing_paths -path_delay max -scenes SS -group_path_count 1
@@ -133,12 +144,7 @@ proc meet_port_budgets {guard hold_margin handle} {
   set short 0
   foreach slice $slices {
     set instance [get_full_name $slice]
-    set clock_pin [get_pins $instance/clk]
-    set late [::clock_arrival::edges [lindex [$clock_pin vertices] 0] rise max]
-    if {![dict exists $late [list clk SS rise]]} {
-      error "no late clk arrival at $instance/clk at SS"
-    }
-    set register_arrival [expr {1e12 * [dict get $late [list clk SS rise]] + $::slice_register_insertion}]
+    set register_arrival [late_register_arrival $instance]
     foreach port $ports {
       set budget [dict get $budgets $port]
       if {[dict exists $budget clock] || [dict exists $budget case] || ![dict exists $budget max]} {
@@ -194,4 +200,184 @@ proc meet_port_budgets {guard hold_margin handle} {
   clear_path_filter
   puts $handle "Vt swaps for the slice port budgets: $swapped, ports left over their budget: $short"
   return $swapped
+}
+
+# Hold shares of the slice ports
+#
+# The top's timing sees a slice port only inside whole paths, so a path can
+# meet hold while the top's share of it breaks the slice's hold budget. The
+# release run's flat timing read u_slice6/lko_data[0] at -91.5 ps against a
+# budget of -80 ps: the pin drives u_crossbar.entries[169]_reg/D over 7 ps of
+# wire, and that register's clock comes about 50 ps after the mean through
+# its group's pads, while the path's own hold slack was positive. Here the
+# share is figured as flat timing figures it. For an output, the latest hold
+# required time at the pin as an output delay: the mean early arrival at the
+# slice's registers plus the hold uncertainty less the required time. For an
+# input, the earliest arrival at the pin less that mean. The mean is the early
+# arrival at the instance's clk pin plus the slice's mean early register
+# insertion, which its view stage writes for each corner (13_views.tcl).
+
+proc read_insertion_value {file key} {
+  if {![file readable $file]} {
+    error "$file: no mean register insertion of the slice"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$key (\[0-9.\]+)\$" $text -> value]} {
+    error "$file: no $key line"
+  }
+  return $value
+}
+
+# Early arrival of clk at an instance's clk pin in a scene, ps
+proc early_pin_arrival {instance scene} {
+  set clock_pin [get_pins $instance/clk]
+  set early [::clock_arrival::edges [lindex [$clock_pin vertices] 0] rise min]
+  if {![dict exists $early [list clk $scene rise]]} {
+    error "no early clk arrival at $instance/clk at $scene"
+  }
+  return [expr {1e12 * [dict get $early [list clk $scene rise]]}]
+}
+
+# The hold share of one pin in one scene: {figure endpoint_pin}, or {} when
+# no clk path is timed through it. The endpoint is that of the path that
+# sets the figure, where a delay cell goes for an output.
+proc port_hold_share {pin direction scene register_early hold_uncertainty} {
+  set name [get_full_name $pin]
+  set figure {}
+  set endpoint {}
+  foreach edge {rise fall} {
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -${edge}_to $pin -path_delay min -scenes $scene -group_path_count 1]
+    } else {
+      set ends [find_timing_paths -${edge}_through $pin -path_delay min -scenes $scene -group_path_count 1]
+    }
+    foreach end $ends {
+      set at_pin {}
+      foreach point [get_property $end points] {
+        if {[get_full_name [get_property $point pin]] eq $name} {
+          set at_pin [get_property $point arrival]
+        }
+      }
+      if {$at_pin eq {}} {
+        continue
+      }
+      if {$direction eq "input"} {
+        set value [expr {$at_pin - $register_early}]
+      } else {
+        set required [expr {$at_pin - [get_property $end slack]}]
+        set value [expr {$register_early + $hold_uncertainty - $required}]
+      }
+      if {$figure eq {} || $value < $figure} {
+        set figure $value
+        set endpoint [get_property $end endpoint]
+      }
+    }
+  }
+  if {$figure eq {}} {
+    return {}
+  }
+  return [list $figure $endpoint]
+}
+
+# Every slice data pin whose hold share in any of SCENES comes within GUARD
+# ps of its budget gets a delay cell (CELL): an output in front of the
+# endpoint of the path that sets the share, an input in front of the pin
+# itself. A cell goes in only while the pin's setup share keeps SETUP_ROOM ps
+# inside its budget and the endpoint SETUP_ROOM ps of setup slack, for up to
+# ROUNDS cells a pin. With REPAIR at 0 the shares are only written. Returns
+# the number of cells added.
+proc meet_port_hold_budgets {scenes guard setup_room cell handle {repair 1} {rounds 3}} {
+  set slices [get_cells u_slice*]
+  set master [[[ord::get_db_block] findInst [get_full_name [lindex $slices 0]]] getMaster]
+  set ports {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend ports [$mterm getName]
+    }
+  }
+  lassign [slice_port_budgets $ports] budgets clock
+  set hold_uncertainty [dict get $clock hold]
+  set insertion [dict create]
+  foreach scene $scenes {
+    dict set insertion $scene [read_insertion_value $::env(SLICE_VIEWS)/urr_slice_$scene.insertion \
+      mean_early_register_insertion_ps]
+  }
+  sta::worst_slack -max -scene [lindex $scenes 0]
+  set added 0
+  set short 0
+  set worst {}
+  foreach slice $slices {
+    set instance [get_full_name $slice]
+    set register_early [dict create]
+    foreach scene $scenes {
+      dict set register_early $scene [expr {[early_pin_arrival $instance $scene] + [dict get $insertion $scene]}]
+    }
+    foreach port $ports {
+      set budget [dict get $budgets $port]
+      if {[dict exists $budget clock] || [dict exists $budget case] || ![dict exists $budget min]} {
+        continue
+      }
+      set pin [get_pins -quiet $instance/$port]
+      if {$pin eq {}} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      set limit [dict get $budget min]
+      for {set round 0} {$round <= $rounds} {incr round} {
+        # the smallest margin over the scenes, and where it is set
+        set margin {}
+        foreach scene $scenes {
+          set share [port_hold_share $pin $direction $scene [dict get $register_early $scene] $hold_uncertainty]
+          if {$share eq {}} {
+            continue
+          }
+          lassign $share figure endpoint
+          set value [expr {$figure - $limit}]
+          if {$margin eq {} || $value < $margin} {
+            set margin $value
+            set at [list $scene $figure $endpoint]
+          }
+        }
+        if {$margin eq {}} {
+          break
+        }
+        if {$worst eq {} || $margin < [lindex $worst 0]} {
+          set worst [list $margin $instance/$port [lindex $at 0]]
+        }
+        if {$margin >= $guard || !$repair || $round == $rounds} {
+          break
+        }
+        lassign $at scene figure endpoint
+        set target [expr {$direction eq "input" ? $pin : $endpoint}]
+        set setup_share [port_share $pin $direction $clock [late_register_arrival $instance]]
+        clear_path_filter
+        set setup_margin [expr {$setup_share eq {} ? 1e9 : [dict get $budget max] - [lindex $setup_share 0]}]
+        set setup_slack 1e9
+        foreach end [find_timing_paths -to $target -path_delay max -group_path_count 1] {
+          set setup_slack [expr {min($setup_slack, [get_property $end slack])}]
+        }
+        puts $handle [format "%s/%s: hold share %.1f ps at %s against a budget of %s ps (margin %.1f), setup share margin %.1f, setup slack at %s %.1f" \
+          $instance $port $figure $scene $limit $margin $setup_margin [get_full_name $target] $setup_slack]
+        if {$setup_margin < $setup_room || $setup_slack < $setup_room} {
+          puts $handle "  left: no setup room for a delay cell"
+          break
+        }
+        insert_buffer -buffer_cell $cell -load_pins $target -buffer_name port_hold_delay \
+          -net_name port_hold_delay_net
+        incr added
+      }
+      if {$margin ne {} && $margin < 0} {
+        puts $handle [format "  %s/%s still over its hold budget by %.1f ps" $instance $port [expr {-$margin}]]
+        incr short
+      }
+    }
+  }
+  clear_path_filter
+  if {$worst ne {}} {
+    puts $handle [format "slice port hold shares: smallest margin %.1f ps at %s (%s), delay cells %d, ports over their budget %d" \
+      {*}$worst $added $short]
+  }
+  return $added
 }
