@@ -138,12 +138,12 @@ puts $handle "  [split_long_wires 280 $handle] in all"
 
 repair_margins $setup_margin $hold_margin $handle
 
-# The slice ports' hold shares, 8 ps inside their budgets at SS and FF, with
+# The slice ports' hold shares, 12 ps inside their budgets at SS and FF, with
 # a delay cell where one is short (port_budgets.tcl). In the release run's
 # flat timing, lko_data and scan_out missed theirs by 11.5 and 0.3 ps while
 # every path met hold.
 source flow/top/port_budgets.tcl
-puts $handle "delay cells for the slice port hold budgets: [meet_port_hold_budgets {SS FF} 8.0 30.0 HB1xp67_ASAP7_75t_$asap7_primary_suffix $handle]"
+puts $handle "delay cells for the slice port hold budgets: [meet_port_hold_budgets {SS FF} 12.0 30.0 HB1xp67_ASAP7_75t_$asap7_primary_suffix $handle]"
 flush $handle
 
 # repair_design in the repair can leave a small buffer on a long wire

@@ -52,7 +52,7 @@ source flow/top/hold_vt.tcl
 fix_hold_by_vt 8.0 10.0 $handle
 
 # the slice ports' hold shares as they stand after the swaps, written only
-meet_port_hold_budgets {SS FF} 8.0 30.0 {} $handle 0
+meet_port_hold_budgets {SS FF} 12.0 30.0 {} $handle 0
 
 write_db $top_build/final.odb
 write_def $top_build/final.def

@@ -282,12 +282,20 @@ proc port_hold_share {pin direction scene register_early hold_uncertainty} {
 }
 
 # Every slice data pin whose hold share in any of SCENES comes within GUARD
-# ps of its budget gets a delay cell (CELL): an output in front of the
-# endpoint of the path that sets the share, an input in front of the pin
-# itself. A cell goes in only while the pin's setup share keeps SETUP_ROOM ps
-# inside its budget and the endpoint SETUP_ROOM ps of setup slack, for up to
-# ROUNDS cells a pin. With REPAIR at 0 the shares are only written. Returns
-# the number of cells added.
+# ps of its budget gets a delay cell (CELL): an output right after the pin,
+# driving every load of its net, an input in front of the pin itself. A cell
+# goes in only while the pin's setup share keeps SETUP_ROOM ps inside its
+# budget and the cell's loads SETUP_ROOM ps of setup slack, for up to ROUNDS
+# cells a pin. With REPAIR at 0 the shares are only written. Returns the
+# number of cells added.
+#
+# An output's cell drives all its loads, not only the endpoint that sets the
+# share: on the release layouts a cell in front of one crossbar register
+# took 22 fF off the slice pin's net, its other register then saw 7.7 ps less
+# wire delay, and u_slice6/lko_data[4] went from 8 ps of margin to -2.7 ps in
+# flat timing. The guard covers that movement and the estimate's error: the
+# mean early register arrival here (the view's insertion at the view's one
+# clock slew) read 3.1 to 5.3 ps later than flat timing's there.
 proc meet_port_hold_budgets {scenes guard setup_room cell handle {repair 1} {rounds 3}} {
   set slices [get_cells u_slice*]
   set master [[[ord::get_db_block] findInst [get_full_name [lindex $slices 0]]] getMaster]
@@ -350,21 +358,27 @@ proc meet_port_hold_budgets {scenes guard setup_room cell handle {repair 1} {rou
           break
         }
         lassign $at scene figure endpoint
-        set target [expr {$direction eq "input" ? $pin : $endpoint}]
+        if {$direction eq "input"} {
+          set targets [list $pin]
+        } else {
+          set targets [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        }
         set setup_share [port_share $pin $direction $clock [late_register_arrival $instance]]
         clear_path_filter
         set setup_margin [expr {$setup_share eq {} ? 1e9 : [dict get $budget max] - [lindex $setup_share 0]}]
         set setup_slack 1e9
-        foreach end [find_timing_paths -to $target -path_delay max -group_path_count 1] {
+        # every setup path through the pin passes the cell
+        foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
           set setup_slack [expr {min($setup_slack, [get_property $end slack])}]
         }
-        puts $handle [format "%s/%s: hold share %.1f ps at %s against a budget of %s ps (margin %.1f), setup share margin %.1f, setup slack at %s %.1f" \
-          $instance $port $figure $scene $limit $margin $setup_margin [get_full_name $target] $setup_slack]
-        if {$setup_margin < $setup_room || $setup_slack < $setup_room} {
+        clear_path_filter
+        puts $handle [format "%s/%s: hold share %.1f ps at %s against a budget of %s ps (margin %.1f) to %s, setup share margin %.1f, setup slack through the pin %.1f, %d loads" \
+          $instance $port $figure $scene $limit $margin [get_full_name $endpoint] $setup_margin $setup_slack [llength $targets]]
+        if {$targets eq {} || $setup_margin < $setup_room || $setup_slack < $setup_room} {
           puts $handle "  left: no setup room for a delay cell"
           break
         }
-        insert_buffer -buffer_cell $cell -load_pins $target -buffer_name port_hold_delay \
+        insert_buffer -buffer_cell $cell -load_pins $targets -buffer_name port_hold_delay \
           -net_name port_hold_delay_net
         incr added
       }
