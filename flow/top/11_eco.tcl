@@ -139,12 +139,19 @@ puts $handle "  [split_long_wires 280 $handle] in all"
 repair_margins $setup_margin $hold_margin $handle
 
 # The slice ports' hold shares, 12 ps inside their budgets at SS and FF, with
-# a delay cell where one is short (port_budgets.tcl). In the release run's
-# flat timing, lko_data and scan_out missed theirs by 11.5 and 0.3 ps while
-# every path met hold.
-source flow/top/port_budgets.tcl
-puts $handle "delay cells for the slice port hold budgets: [meet_port_hold_budgets {SS FF} 12.0 30.0 HB1xp67_ASAP7_75t_$asap7_primary_suffix $handle]"
-flush $handle
+# a delay cell where one is short (port_budgets.tcl), in the second round
+# only. In the release run's flat timing, lko_data and scan_out missed theirs
+# by 11.5 and 0.3 ps while every path met hold. The second round sets the
+# group pads again, which moves the shares by a pad's delay, so cells from the
+# first round are partly wasted; in the first clean runs of this repair the
+# first round added 201 and 268 cells along the spine, and its route then
+# stopped on a pin without access (DRT-1231) and ended with 64 and 73
+# violations after a full route.
+if {$round == 2} {
+  source flow/top/port_budgets.tcl
+  puts $handle "delay cells for the slice port hold budgets: [meet_port_hold_budgets {SS FF} 12.0 30.0 HB1xp67_ASAP7_75t_$asap7_primary_suffix $handle]"
+  flush $handle
+}
 
 # repair_design in the repair can leave a small buffer on a long wire
 # (wire24687, a BUFx2, gave wire19427/A 440 ps at the first two-round finish)
