@@ -143,10 +143,10 @@ repair_margins $setup_margin $hold_margin $handle
 # only. In the release run's flat timing, lko_data and scan_out missed theirs
 # by 11.5 and 0.3 ps while every path met hold. The second round sets the
 # group pads again, which moves the shares by a pad's delay, so cells from the
-# first round are partly wasted; in the first clean runs of this repair the
-# first round added 201 and 268 cells along the spine, and its route then
-# stopped on a pin without access (DRT-1231) and ended with 64 and 73
-# violations after a full route.
+# first round are partly wasted: on the top of the first runs from an empty
+# folder the first round added 201 and 268 of them along the spine. (That
+# round's route stopped on a pin without access points with and without
+# them; see the route below.)
 if {$round == 2} {
   source flow/top/port_budgets.tcl
   puts $handle "delay cells for the slice port hold budgets: [meet_port_hold_budgets {SS FF} 12.0 30.0 HB1xp67_ASAP7_75t_$asap7_primary_suffix $handle]"
@@ -205,20 +205,79 @@ global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
 set route_start [clock seconds]
 set route_mode incremental
 set violations 0
+# The instance of the last pin that the router reported without access
+# points (DRT-1231) in TEXT, the router's messages, or {}. The messages are
+# taken from the logger as they are printed (utl::teeString), since the
+# session's log file is not yet flushed when the error is caught.
+proc no_access_instance {text} {
+  set pin {}
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set pin $name
+  }
+  if {$pin eq {}} {
+    return {}
+  }
+  return [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+
+proc route_with_messages {drc_file} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+  set text [utl::teeStringEnd]
+  return [list $failed $message $text]
+}
+
 # A round that changed no net keeps the routed database as it is: the
 # detailed route sweeps the whole die even when only a few nets lack wires.
+# When the route stops on a pin without access points (DRT-1231), the wires
+# of every net on that pin's instance are removed too and the route runs
+# again, up to three times, before every net is routed again. On the top
+# built on the slice of the first runs from an empty folder, the first round
+# stopped so at u_reports.g_station[0].u_station.out_data[91]_reg/SI in three
+# runs, with 201, 268 and no hold-share cells, and the full route that
+# followed ended with 64, 73 and 66 violations. A trial of this restart on
+# the third run's database got past that pin and routed incrementally, but
+# stood at 66 violations from its fourth pass to its 45th, when it was
+# stopped; the full route there had ended with 66 as well (31 of them on
+# clock nets, 18 on clk_slices_column0_net). So the round still fails on that
+# top: the violations come from its edits there, not from the kind of route.
 if {[llength $touched] == 0} {
   set route_mode "none (no net changed)"
-} elseif {[catch {detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1} message]} {
-  puts "incremental detailed route stopped: $message"
-  puts $handle "incremental detailed route stopped: $message; every net routed again"
-  set route_mode full
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+} else {
+  set attempts 0
+  set seen {}
+  while {1} {
+    lassign [route_with_messages $top_build/${to}_drc.rpt] failed message text
+    if {!$failed} {
+      break
     }
+    incr attempts
+    set name [no_access_instance $text]
+    puts "incremental detailed route stopped: $message at instance '$name'"
+    set inst [expr {$name eq {} ? "NULL" : [$block findInst $name]}]
+    if {$attempts > 3 || $inst eq "NULL" || $name in $seen} {
+      puts $handle "incremental detailed route stopped: $message (instance '$name', try $attempts); every net routed again"
+      set route_mode full
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1
+      break
+    }
+    lappend seen $name
+    set removed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts $handle "incremental detailed route stopped: $message at $name; its $removed nets' wires removed and the route run again"
+    set route_mode "incremental, $attempts restarts"
   }
-  detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1
 }
 set route_end [clock seconds]
 if {[llength $touched] > 0} {
