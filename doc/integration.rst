@@ -674,8 +674,11 @@ register clocked late by the top's clock group pads. The whole paths meet hold
 (flat timing passes every slack, +2.8 ps at FF at worst, and the top's own
 timing reads the ``lko_data[0]`` path at +36.5 ps at FF); what fails is the
 split of the path between the levels, since the top's part is shorter than the
-budget lets it be. They stand in signoff/pending until the top's flow repairs
-the hold budgets of slice outputs. A design that
+budget lets it be. They stand in signoff/pending. Since the release, the
+top's second ECO round adds delay cells where a slice port's hold share comes
+within 12 ps of its budget; a rerun of the release top's ECO rounds with it
+passed flat timing with every row at zero or more, but no signed-off build
+has it yet (runs/2026-12-27-clean-signoff.rst). A design that
 places the slice alone is not concerned by them, but must meet the slice's
 output hold budgets itself, which the top here does not yet do everywhere.
 

@@ -1153,6 +1153,21 @@ SS binds. At FF the slice then holds these outputs longer than the top needs
 (the fifth run's figures at FF alone are -23 to -53 ps), which costs delay cells
 but leaves setup inside each budget.
 
+The top keeps its own share of each hold row. A budget bounds the split of a
+path between the levels, not the whole path, and the top's timing through the
+slice views sees only whole paths: in the release run every path met hold,
+while ``lko_data`` and ``scan_out`` missed their rows because the top register
+behind the pin is clocked 50 to 63 ps after the top's mean through clock group
+pads. The top's second ECO round therefore figures every slice pin's hold
+share as the budget table does, from the slice's mean early register
+insertion that its view stage writes, and puts a delay cell after an output
+pin (driving all its loads) or ahead of an input pin whose share comes within
+12 ps of its budget, as long as the pin's setup share and the setup paths
+through it keep 30 ps. A rerun of the release top's ECO rounds with this
+repair gave every row a margin of zero or more in flat timing; no signed-off
+build has it yet (run record Hold shares of the slice ports, and make signoff
+from an empty folder).
+
 Special rows
 ~~~~~~~~~~~~
 

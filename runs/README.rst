@@ -409,6 +409,56 @@ estimate. Area is the die.
      -
      -
      - 2026-12-27-release-1.0, doc/budget_table.rst
+   * - hold-share repair, first version (``cd7b2c2``), ECO rounds and finish rerun on the release build's detailed route
+     - both
+     - flat timing: FAIL (``lko_data`` hold -2.7 ps; every slack passes)
+     - +11.5
+     - 0
+     - +3.1 (+25.4 at SS)
+     -
+     - router 0
+     -
+     - 2026-12-27-clean-signoff
+   * - hold-share repair, second version (``c01204d``), same databases
+     - both
+     - flat timing: PASS, every port row at zero or more
+     - +11.5
+     - 0
+     - +3.1 (+25.4 at SS)
+     -
+     - router 0
+     -
+     - 2026-12-27-clean-signoff
+   * - run A, ``make signoff`` from an empty folder at ``cd7b2c2``
+     - slice
+     - sign-off, both modes, release bars: PASS
+     - +5.4
+     - 0
+     - +5.7 (+14.6 at SS)
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-27-clean-signoff
+   * - runs A, B and C (``cd7b2c2``, ``c01204d``, ``0174f29``)
+     - top
+     - first ECO round: stopped on a pin without access (DRT-1231), then 64, 73 and 66 router violations after a full route
+     -
+     -
+     -
+     -
+     - router 64, 73, 66
+     - 364,585
+     - 2026-12-27-clean-signoff
+   * - restart on the pin without access, trial on run C's first round
+     - top
+     - first ECO round: past the pin, 66 router violations at the 45th pass (stopped)
+     -
+     -
+     -
+     -
+     - router 66
+     -
+     - 2026-12-27-clean-signoff
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

@@ -55,14 +55,25 @@ Release 1.0 is commit `43b36af`, and its figures are those above.
   rows of the slice port budget table, both hold on slice outputs (`lko_data`
   -11.5 ps at `u_slice6`, `scan_out` -0.3 ps at `u_slice7`). In each, the pin
   feeds a top register that clock group pads set 50 to 63 ps after the mean
-  arrival of the top's registers, and the top's flow does not yet repair the
-  hold budgets of slice outputs. The whole paths meet hold; the split between
+  arrival of the top's registers. The whole paths meet hold; the split between
   the levels does not. Both stand in `signoff/pending`.
+- Since the release, the top's second ECO round repairs the slice ports' hold
+  shares with delay cells. Rerun from the release build's detailed route, it
+  gave flat timing PASS with every slice port row at zero or more
+  (`runs/2026-12-27-clean-signoff.rst`). No signed-off build has it yet: three
+  runs of `make signoff` on a slice rebuilt from an empty folder signed the
+  slice off (SIGNOFF PASS at the release bars) and then stopped in the top's
+  first ECO round, whose route stopped on a pin without access points and
+  whose full-route fall-back ended with 64 to 73 violations. The round now
+  clears that pin's nets and routes incrementally again, which gets past the
+  pin but leaves the same 66 violations along the spine on that top, so the
+  first ECO round does not yet route clean on a slice rebuilt from empty.
 - The scan shift of every chain, the four-state reset simulation, the SLVT
   share and the flat IR sum pass.
-- The release run's build folder was started empty, and stages whose inputs
-  did not change in content were kept from the commits that built them, so no
-  single run took it from empty to the end at one commit.
+- No single run has taken an empty build folder to the end at one commit:
+  the release run kept stages from earlier commits whose inputs had the same
+  content, and the runs from an empty folder since stopped in the top's first
+  ECO round.
 - Open as well: the slice's timing view is within 3 ps of flat timing on 61 of
   84 figures only (19.2 ps apart on the scan inputs); the slice pin
   `u_slice4/clk` sees 66.8 ps of clock slew at TT; the narrowest passing margins
@@ -85,7 +96,7 @@ inputs changes.
 | `make slice-abstract` | slice LEF and one Liberty view per corner for the top |
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
 | `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps on the routed database for output setup, clock-pin slew and hold, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
-| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, Vt swaps on the final extraction for the slice ports' setup shares and for hold under 8 ps, fill and the assembled subsystem GDS, on the slice views |
+| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change and put delay cells where a slice port's hold share comes within 12 ps of its budget, Vt swaps on the final extraction for the slice ports' setup shares and for hold under 8 ps, fill and the assembled subsystem GDS, on the slice views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode at the release bars (`build/slice_signoff`, `build/top_signoff`; `RELEASE=0` records the figures in `runs/signoff.csv` instead), flat timing, the scan and four-state simulations, the SLVT share and the flat IR sum; two lanes, so set `THREADS` to about half the cores |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
 | `make view-check` | the top timed through the slice's views against flat timing at SS, TT and FF, by port group (`make view-check-cases` shows it failing on a view of the wrong corner) |
