@@ -312,9 +312,16 @@ What this session leaves
   went on to sign-off.
 - The top's first ECO round fails on the top built on this session's slice:
   66 violations along the spine whichever route follows, 31 on clock nets.
-  Next: read the violations against the round's edits (the column trunk's
-  upsized driver, the 71 new group pads) on run C's database, and route the
-  round clean before anything else is built on this slice.
+  The 18 on ``clk_slices_column0_net`` are cut spacing on V4 at
+  x = 84.9 um, in pairs about 8 um apart from y = 146 to 226 um, along the
+  trunk to slice column 0, which the round routed again after changing its
+  driver from BUFx12 to BUFx16f. Next: route the round clean on run C's
+  database before anything else is built on this slice. A second trial of
+  run C's first round, with the four column drivers left as they were,
+  reached 42 violations after the first pass (62 with the upsizing), stopped
+  on the same pin, and after the restart stood at 46 violations from its
+  fourth pass until it was stopped after 45: the trunk accounts for about 20
+  of the 66, and the rest lies elsewhere along the spine.
 - No run has taken an empty folder to the end at one commit. Run A is the
   only run here that started empty, and it stopped in the top's first ECO
   round.
