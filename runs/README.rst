@@ -459,6 +459,16 @@ estimate. Area is the die.
      - router 66
      -
      - 2026-12-27-clean-signoff
+   * - same trial, slice column clock drivers not upsized
+     - top
+     - first ECO round: 46 router violations from the fourth pass to the 45th (stopped)
+     -
+     -
+     -
+     -
+     - router 46
+     -
+     - 2026-12-27-clean-signoff
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from
