@@ -205,85 +205,93 @@ global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
 set route_start [clock seconds]
 set route_mode incremental
 set violations 0
-# The instance of the last pin that the router reported without access
-# points (DRT-1231) in TEXT, the router's messages, or {}. The messages are
-# taken from the logger as they are printed (utl::teeString), since the
-# session's log file is not yet flushed when the error is caught.
-proc no_access_instance {text} {
-  set pin {}
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set pin $name
-  }
-  if {$pin eq {}} {
-    return {}
-  }
-  return [string range $pin 0 [expr {[string last / $pin] - 1}]]
-}
+set antenna_nets 0
 
-proc route_with_messages {drc_file} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
-  set text [utl::teeStringEnd]
-  return [list $failed $message $text]
-}
-
-# A round that changed no net keeps the routed database as it is: the
-# detailed route sweeps the whole die even when only a few nets lack wires.
-# When the route stops on a pin without access points (DRT-1231), the wires
-# of every net on that pin's instance are removed too and the route runs
-# again, up to three times, before every net is routed again. On the top
+# The detailed route runs in sessions of its own (eco_route.tcl) on the
+# database as the repair left it: when the route stops on a pin without
+# access points (DRT-1231), a second route in the same session does not
+# recover (see there). On such a stop, the wires of every net on that pin's
+# instance are removed too and a new session routes again, up to three
+# times, before one routes every net again from the kept guides. On the top
 # built on the slice of the first runs from an empty folder, the first round
 # stopped so at u_reports.g_station[0].u_station.out_data[91]_reg/SI in three
-# runs, with 201, 268 and no hold-share cells, and the full route that
-# followed ended with 64, 73 and 66 violations. A trial of this restart on
-# the third run's database got past that pin and routed incrementally, but
-# stood at 66 violations from its fourth pass to its 45th, when it was
-# stopped; the full route there had ended with 66 as well (31 of them on
-# clock nets, 18 on clk_slices_column0_net). So the round still fails on that
-# top: the violations come from its edits there, not from the kind of route.
+# runs, and the routes that followed in the same session ended with 37 to 73
+# violations; in a session of its own, with that instance's wires removed,
+# the route ended with none. A round that changed no net keeps the routed
+# database as it is, since the detailed route sweeps the whole die even when
+# only a few nets lack wires.
+proc eco_route {from_db to_db clear_file full log result_file} {
+  global top_build to
+  set ::env(ECO_ROUTE_IN) $from_db
+  set ::env(ECO_ROUTE_OUT) $to_db
+  set ::env(ECO_ROUTE_CLEAR) $clear_file
+  set ::env(ECO_ROUTE_FULL) $full
+  set ::env(ECO_ROUTE_RESULT) $result_file
+  set ::env(ECO_ROUTE_DRC) $top_build/${to}_drc.rpt
+  set ::env(ECO_ROUTE_ANTENNA) $top_build/${to}_antenna.rpt
+  set ::env(FLOW_CORNERS) SS
+  file delete -force $result_file $to_db
+  if {[catch {exec openroad -no_init -no_splash -exit -log $log flow/top/eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    error "ECO route session ended with an error: $message (see $log)"
+  }
+  if {![file exists $result_file]} {
+    error "ECO route session wrote no result (see $log)"
+  }
+  set handle [open $result_file]
+  set result [string trim [read $handle]]
+  close $handle
+  if {[catch {dict size $result}] || ![dict exists $result status]} {
+    error "ECO route session wrote an unreadable result: $result (see $log)"
+  }
+  return $result
+}
+
+set routed_db $top_build/${to}_routed.odb
 if {[llength $touched] == 0} {
   set route_mode "none (no net changed)"
 } else {
+  set unrouted_db $top_build/${to}_unrouted.odb
+  write_db $unrouted_db
+  set clear_file $top_build/${to}_clear.txt
+  set handle_clear [open $clear_file w]
+  close $handle_clear
   set attempts 0
+  set full 0
   set seen {}
   while {1} {
-    lassign [route_with_messages $top_build/${to}_drc.rpt] failed message text
-    if {!$failed} {
-      break
-    }
+    set result [eco_route $unrouted_db $routed_db $clear_file $full \
+      $top_build/logs/${to}_route[expr {$attempts + 1}].log $top_build/${to}_route.result]
     incr attempts
-    set name [no_access_instance $text]
-    puts "incremental detailed route stopped: $message at instance '$name'"
-    set inst [expr {$name eq {} ? "NULL" : [$block findInst $name]}]
-    if {$attempts > 3 || $inst eq "NULL" || $name in $seen} {
-      puts $handle "incremental detailed route stopped: $message (instance '$name', try $attempts); every net routed again"
-      set route_mode full
-      foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      detailed_route -output_drc $top_build/${to}_drc.rpt -verbose 1
+    set status [dict get $result status]
+    if {$status eq "routed"} {
       break
     }
-    lappend seen $name
-    set removed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
+    set name [expr {[dict exists $result instance] ? [dict get $result instance] : {}}]
+    set message [dict get $result message]
+    if {$full} {
+      error "ECO route: the route of every net stopped: $message"
     }
-    puts $handle "incremental detailed route stopped: $message at $name; its $removed nets' wires removed and the route run again"
-    set route_mode "incremental, $attempts restarts"
+    if {$status eq "no_access" && $name ni $seen && $attempts <= 3} {
+      lappend seen $name
+      set handle_clear [open $clear_file a]
+      puts $handle_clear $name
+      close $handle_clear
+      puts $handle "detailed route stopped: $message at $name; its nets' wires removed and the route run again in a new session"
+      set route_mode "incremental, [llength $seen] instances cleared"
+    } else {
+      puts $handle "detailed route stopped: $message (instance '$name', try $attempts); every net routed again in a new session"
+      set route_mode full
+      set full 1
+    }
+    flush $handle
+  }
+  set violations [dict get $result violations]
+  set antenna_nets [dict get $result antenna]
+  if {![dict get $result routed]} {
+    error "nets are left unrouted"
   }
 }
 set route_end [clock seconds]
-if {[llength $touched] > 0} {
-  set violations [drt::detailed_route_num_drvs]
-}
-set antenna_nets [check_antennas -report_file $top_build/${to}_antenna.rpt]
 puts $handle "nets changed by the repair [llength $touched], wires removed $cleared, route $route_mode"
 puts $handle [format "times: repair %d s, global and detailed route %d s (detailed %d s)" \
   [expr {$repaired_at - $round_start}] [expr {$route_end - $repaired_at}] [expr {$route_end - $route_start}]]
@@ -291,14 +299,17 @@ puts $handle "router violations $violations"
 puts $handle "antenna violating nets $antenna_nets"
 close $handle
 
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
 if {$violations > 0} {
-  error "$violations violations after the incremental route, see $top_build/${to}_drc.rpt"
+  # the routed database stays as ${to}_routed.odb for a look at the violations
+  error "$violations violations after the incremental route, see $top_build/${to}_drc.rpt and $routed_db"
 }
 if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rules"
 }
 
-write_db $top_build/$to.odb
+if {[llength $touched] == 0} {
+  write_db $top_build/$to.odb
+} else {
+  file rename -force $routed_db $top_build/$to.odb
+  file delete -force $top_build/${to}_unrouted.odb
+}

@@ -326,7 +326,7 @@ set centre_x [expr {([lindex $half_xs 0] + [lindex $half_xs 1]) / 2}]
 # or, for the first leg, up out of the channel and then along. Legs of equal
 # length get equal chains.
 set leg_step 125.0
-proc branch_leg {name from_x from_y to_x to_y net loads {first along}} {
+proc branch_leg {name from_x from_y to_x to_y net loads {first along} {last_master {}}} {
   global leg_step
   set along [expr {abs($to_x - $from_x)}]
   set across [expr {abs($to_y - $from_y)}]
@@ -343,10 +343,17 @@ proc branch_leg {name from_x from_y to_x to_y net loads {first along}} {
       set y [expr {$from_y + $step_y * max(0, $distance - $along)}]
     }
     set label [expr {$stage == $stages ? $name : "${name}_$stage"}]
-    set net [clock_buffer $label $x $y $net [expr {$stage == $stages ? $loads : {}}]]
+    set net [clock_buffer $label $x $y $net [expr {$stage == $stages ? $loads : {}}] \
+      [expr {$stage == $stages ? $last_master : {}}]]
   }
   return $net
 }
+# Each column buffer drives the wires to two slice pins, north and south.
+# As BUFx12 it gave those pins over 55 ps of slew at SS on the extracted
+# wires, and every first ECO round on record took all four to BUFx16f, so
+# that round had to route the four column trunks again. The tree is built
+# with BUFx16f there.
+set column_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$asap7_primary_suffix]
 set branch_net [clock_buffer clk_slices_root $trunk_x $trunk_y $trunk_net {}]
 set branch_root [$block findInst clk_slices_root]
 set centre_net [branch_leg clk_slices_centre $trunk_x $trunk_y $centre_x $spine_y $branch_net {} across]
@@ -356,7 +363,7 @@ foreach half {0 1} {
   foreach column [lrange $column_xs [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set index [lsearch -exact $column_xs $column]
     branch_leg clk_slices_column$index $half_x $spine_y $column $spine_y $half_net \
-      [dict get $columns $column]
+      [dict get $columns $column] along $column_master
   }
 }
 global_connect

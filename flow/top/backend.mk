@@ -55,7 +55,7 @@ $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef &: $(TOP_DIR)/9_groute.odb $(
 # the round changed (flow/top/11_eco.tcl). The second reads the first's
 # layout, extracted here.
 TOP_INSERTION_FILES := $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/urr_slice_$(corner).insertion)
-STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
+STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_route.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
   flow/slice/backend_procs.tcl flow/top/port_budgets.tcl scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc \
   flow/slice/extract.tcl $(TOP_SDC) \
   $(TOP_VIEW_FILES) $(TOP_INSERTION_FILES)

@@ -138,22 +138,38 @@ proc split_long_wires {slew_limit handle} {
 
 # Only new, resized and moved cells may move, so the rest keeps its wires.
 # BEFORE holds each instance's master and location at the start of the round.
+# The cells that move keep a site clear on each side, as in the slice's ECO,
+# where a new cell against a flop left the flop's SE pin without access
+# points (DRT-1231).
 proc place_changed_cells {before} {
   set locked {}
+  set moving {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $before $name] && \
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend moving $inst
     }
   }
+  # set_placement_padding -instances takes names as patterns, which the
+  # escaped brackets of these names defeat; it sets each one so
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement -max_displacement {60 30}
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  return [llength $moving]
 }
 
 # global_connect passes over an instance marked do not touch, and the clock
