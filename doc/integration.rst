@@ -16,6 +16,14 @@ slice port hold budgets, ``lko_data`` by 11.5 ps and ``scan_out`` by 0.3 ps
 (section Release 1.0 below), so the subsystem is not signed off at this
 release.
 
+Run D (runs/2026-12-27-eco-route-sessions.rst, commit ``1d21c11``) rebuilt
+both levels in a folder that started empty and signed each off at the release
+bars. Its flat timing passes every hold row, the two above among them, and
+misses one setup row, ``qh_data`` by 14.6 ps at ``u_slice7/qh_data[3]``, so
+the subsystem is not signed off there either. The figures in these notes are
+still those of the runs they name; none was taken again from run D except
+where that run is named.
+
 Every figure below names the run that made it, and the runs are listed with
 their records at the end. Unless a table says it comes from the release run,
 its figures come from the layouts of record before it. Both levels were rebuilt on the revised slice port

@@ -841,7 +841,10 @@ drives a leg to the spine's centre line midway between columns 0 and 3, each
 half runs through two buffers to the middle of its two columns, and one buffer
 per column drives the south and the north slice pin of that column. The legs
 are equal by construction, except that slice 2's pin stands 50 um nearer the
-centre line than the others.
+centre line than the others. The column buffers are BUFx16f and the others
+BUFx12. Before commit ``1d21c11`` the column buffers too were built as BUFx12,
+and every first ECO round on record upsized all four to BUFx16f for slew at
+the slice pins, which made that round route the column trunks again.
 
 The top's own trees come from the tree builder, with register clusters of up to
 20 sinks within 40 um and clock gates grouped by up to 16 within 60 um. The tree

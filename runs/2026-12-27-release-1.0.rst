@@ -288,6 +288,7 @@ What failed, and what was not checked
 Pictures
 --------
 
-runs/condor_urr_final.png and runs/urr_slice_final.png show the release run's
-final layouts. ``make top-picture`` and ``make slice-picture`` drew them from
+runs/condor_urr_final.png and runs/urr_slice_final.png showed the release
+run's final layouts until run D's replaced them
+(runs/2026-12-27-eco-route-sessions.rst). ``make top-picture`` and ``make slice-picture`` drew them from
 the final databases with flow/common/final_picture.tcl.

@@ -469,6 +469,66 @@ estimate. Area is the die.
      - router 46
      -
      - 2026-12-27-clean-signoff
+   * - T1: clear site by moved cells, column buffers kept, restart in the round's session
+     - top
+     - first ECO round of run C: 37 router violations
+     -
+     -
+     -
+     -
+     - router 37
+     -
+     - 2026-12-27-eco-route-sessions
+   * - T1b: T1's database routed in a new session, the stopped pin's instance cleared
+     - top
+     - first ECO round of run C: routed clean
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 2026-12-27-eco-route-sessions
+   * - T2: top rebuilt from its clock tree on run A's slice, BUFx16f column buffers, clear site
+     - top
+     - both ECO rounds and finish: routed clean, no DRT-1231
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 2026-12-27-eco-route-sessions
+   * - T3: commit ``1d21c11`` on run C's first round
+     - top
+     - first ECO round: DRT-1231, second session routed clean
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 2026-12-27-eco-route-sessions
+   * - run D, slice from an empty folder at ``c0464a0``, the rest at ``1d21c11``
+     - slice
+     - sign-off, both modes, release bars: PASS
+     - +9.4
+     - 0
+     - +6.7 (+13.2 at SS)
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-27-eco-route-sessions
+   * - run D, top and own checks at ``1d21c11``
+     - top
+     - sign-off, both modes, release bars: PASS; flat timing FAIL on ``qh_data`` setup (-14.6)
+     - +5.9
+     - 0
+     - +5.0 (+27.4 at SS)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-27-eco-route-sessions
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

@@ -8,38 +8,42 @@ engine. It is built in ASAP7 for a 1.0 GHz core clock as eight copies of one
 hardened rule slice (`urr_slice`, 1,024 rules and eight 256x128 SRAMs each)
 around the shared top level `condor_urr`.
 
-![Assembled subsystem, routed](runs/condor_urr_final.png)
+![Assembled subsystem, routed (run D)](runs/condor_urr_final.png)
 
 ## Targets and results
 
-Release 1.0 is commit `43b36af`. Every figure below comes from its release run
-(`runs/2026-12-27-release-1.0.rst`): one build folder, both levels built to GDS
-and signed off at the release bars, then flat timing and the own checks. All
-runs are of the RTL frozen at commit `28da7f9`. Figures that rest on the SRAM's
-abstract, typical-only model (timing of paths through an SRAM, IR drop, power)
-are estimates.
+Every figure below comes from run D (`runs/2026-12-27-eco-route-sessions.rst`):
+one build folder that started empty, the slice and the top's stages up to
+placement repair built at commit `c0464a0`, then `make signoff` at commit
+`1d21c11`, whose changes touch only the top's clock tree and ECO scripts, so
+make found the first part up to date by content. Both levels were built to GDS
+and signed off at the release bars, then flat timing and the own checks ran.
+Release 1.0 (commit `43b36af`) and its figures are in
+`runs/2026-12-27-release-1.0.rst`. All runs are of the RTL frozen at commit
+`28da7f9`. Figures that rest on the SRAM's abstract, typical-only model (timing
+of paths through an SRAM, IR drop, power) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +14.7 ps, top +11.5 ps, flat +11.5 ps | slice sign-off, top sign-off, flat timing |
-| hold at SS, TT and FF | 10 ps uncertainty | slice +19.2 / +17.9 / +3.2 ps at SS / TT / FF; top +25.3 / +15.6 / +7.0 ps; flat +25.3 ps at SS, +2.8 ps at FF | slice sign-off, top sign-off, flat timing |
-| clock-pin slew at TT | at most 60 ps | slice 58.5 ps, top 36.0 ps at the registers; **66.8 ps at the slice pin `u_slice4/clk`** in the top's finish report, which the sign-off does not judge | slice sign-off, top sign-off, top finish |
-| port registers from the mean clock arrival | at most 50 ps | slice 36.6 ps, top 32.4 ps | slice sign-off, top sign-off |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +9.4 ps, top +5.9 ps, flat +5.9 ps | slice sign-off, top sign-off, flat timing |
+| hold at SS, TT and FF | 10 ps uncertainty | slice +13.2 / +10.3 / +6.7 ps at SS / TT / FF; top +27.4 / +15.7 / +5.0 ps; flat +27.4 ps at SS, +4.8 ps at FF | slice sign-off, top sign-off, flat timing |
+| clock-pin slew at TT | at most 60 ps | slice 48.7 ps, top 36.0 ps at the registers; 58.7 ps at the slice pin `u_slice0/clk` in the top's finish report (66.8 ps at SS), which the sign-off does not judge | slice sign-off, top sign-off, top finish |
+| port registers from the mean clock arrival | at most 50 ps | slice 31.4 ps, top 22.6 ps | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
 | event to quota-hold notice | at most 12 cycles | 10 cycles | top sign-off (bench run `latency`) |
-| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,443 in the final layout | slice sign-off |
-| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 27,989 in the final layout | top sign-off |
+| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,353 in the final layout | slice sign-off |
+| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 28,124 in the final layout | top sign-off |
 | die area | slice at most 32,000 um2, top at most 366,000 um2 | slice 31,738.6 um2, top 364,585 um2 | slice sign-off, top sign-off |
-| slice utilization | 53% | 53.7% at floorplan, 61.6% in the final layout | slice floorplan stage, slice sign-off |
+| slice utilization | 53% | 53.7% at floorplan, 61.5% in the final layout | slice floorplan stage, slice sign-off |
 | channels between slices | at most 12 um | 11.88 um (11.9 um snapped to the site grid) | top floorplan stage |
-| SLVT share | at most 32% per level | slice 5.3%, top 2.7% of the final netlists' cells | own checks |
-| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.18%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
+| SLVT share | at most 32% per level | slice 5.5%, top 2.7% of the final netlists' cells | own checks |
+| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.17%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
 | DRC and LVS | clean | both clean, DRC on the command's sample of windows (slice 68 of 336, top 738 of 3,686) | slice sign-off, top sign-off |
-| one slice constraint set in eight places | flat timing passes | **fails**: every slack passes, and two slice port rows miss their hold budgets, `lko_data` by 11.5 ps and `scan_out` by 0.3 ps | flat timing |
+| one slice constraint set in eight places | flat timing passes | **fails**: every slack passes and every hold row passes; one slice port row misses its setup budget, `qh_data` by 14.6 ps at `u_slice7/qh_data[3]` | flat timing |
 | scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices | own checks |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 20 of 20 by the main runs, top 28 of 30 and 18 of 20 | slice sign-off, top sign-off |
-| power at TT | | 566.8 mW on the workload (estimate) | top sign-off |
+| power at TT | | 566.9 mW on the workload (estimate) | top sign-off |
 
 The cell counts are far over the estimates of the requirements, and the plan was
 corrected after the first synthesis. The Size section of the specification
@@ -47,37 +51,39 @@ shows where the flops go. Every level stays under its ceiling.
 
 ## Status
 
-Release 1.0 is commit `43b36af`, and its figures are those above.
+The figures above are run D's, at commit `1d21c11`.
 
 - Each level has **SIGNOFF PASS** at the release bars in both modes, nothing
-  open.
-- **The subsystem is not signed off**: flat timing across both levels fails two
-  rows of the slice port budget table, both hold on slice outputs (`lko_data`
-  -11.5 ps at `u_slice6`, `scan_out` -0.3 ps at `u_slice7`). In each, the pin
-  feeds a top register that clock group pads set 50 to 63 ps after the mean
-  arrival of the top's registers. The whole paths meet hold; the split between
-  the levels does not. Both stand in `signoff/pending`.
-- Since the release, the top's second ECO round repairs the slice ports' hold
-  shares with delay cells. Rerun from the release build's detailed route, it
-  gave flat timing PASS with every slice port row at zero or more
-  (`runs/2026-12-27-clean-signoff.rst`). No signed-off build has it yet: three
-  runs of `make signoff` on a slice rebuilt from an empty folder signed the
-  slice off (SIGNOFF PASS at the release bars) and then stopped in the top's
-  first ECO round, whose route stopped on a pin without access points and
-  whose full-route fall-back ended with 64 to 73 violations. The round now
-  clears that pin's nets and routes incrementally again, which gets past the
-  pin but leaves the same 66 violations along the spine on that top, so the
-  first ECO round does not yet route clean on a slice rebuilt from empty.
+  open (slice 29 checks, top 30), every main figure within 2% of
+  `runs/signoff.csv`.
+- **The subsystem is not signed off**: flat timing across both levels fails one
+  row of the slice port budget table, `qh_data` setup at `u_slice7/qh_data[3]`,
+  729.6 ps against a budget of 715 ps (-14.6 ps), in both modes. The top's
+  finish estimates an output's share from the slice's mean late register
+  insertion (346.8 ps at SS), and flat timing puts the slices' registers 360 to
+  365 ps after the cells behind their clk pins, so the estimate read at least
+  22 ps low there. The cause of that gap was not found. The row stands in
+  `signoff/pending`.
+- Every hold row of that table passes now, the two that failed in release 1.0
+  among them (`lko_data` +17.2 ps, `scan_out` +37.8 ps): the top's second ECO
+  round adds delay cells where a slice port's hold share comes within 12 ps of
+  its budget.
+- The top's first ECO round now routes in an OpenROAD session of its own.
+  When the router stops on a pin without access points, a new session routes
+  again with that instance's nets cleared. In runs A, B and C it had routed
+  again in the same session and ended with 37 to 73 violations. In run D the
+  first session stopped on such a pin and the second routed clean.
 - The scan shift of every chain, the four-state reset simulation, the SLVT
   share and the flat IR sum pass.
-- No single run has taken an empty build folder to the end at one commit:
-  the release run kept stages from earlier commits whose inputs had the same
-  content, and the runs from an empty folder since stopped in the top's first
-  ECO round.
+- Run D is two make commands in one folder that started empty, at two
+  commits whose stage inputs have the same content for the first part. No
+  single `make signoff` has yet gone from an empty folder to the end at one
+  commit.
 - Open as well: the slice's timing view is within 3 ps of flat timing on 61 of
-  84 figures only (19.2 ps apart on the scan inputs); the slice pin
-  `u_slice4/clk` sees 66.8 ps of clock slew at TT; the narrowest passing margins
-  are `rpt_data` hold (1.1 ps) and flat hold at FF (+2.8 ps).
+  84 figures only, measured on the release 1.0 layouts and not again on run
+  D's; the slice pins see up to 66.8 ps of clock slew at SS (58.7 ps at TT);
+  the narrowest passing margins are flat hold at FF (+4.8 ps), `scan_in` setup
+  in shift (+6.0 ps) and `lki_data` setup (+9.0 ps).
 
 The records in `runs/` give the causes and the next steps, and
 `doc/integration.rst` gives what a chip needs to place the subsystem or the
@@ -96,7 +102,7 @@ inputs changes.
 | `make slice-abstract` | slice LEF and one Liberty view per corner for the top |
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
 | `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps on the routed database for output setup, clock-pin slew and hold, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
-| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change and put delay cells where a slice port's hold share comes within 12 ps of its budget, Vt swaps on the final extraction for the slice ports' setup shares and for hold under 8 ps, fill and the assembled subsystem GDS, on the slice views |
+| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, each route in an OpenROAD session of its own, and put delay cells where a slice port's hold share comes within 12 ps of its budget, Vt swaps on the final extraction for the slice ports' setup shares and for hold under 8 ps, fill and the assembled subsystem GDS, on the slice views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode at the release bars (`build/slice_signoff`, `build/top_signoff`; `RELEASE=0` records the figures in `runs/signoff.csv` instead), flat timing, the scan and four-state simulations, the SLVT share and the flat IR sum; two lanes, so set `THREADS` to about half the cores |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
 | `make view-check` | the top timed through the slice's views against flat timing at SS, TT and FF, by port group (`make view-check-cases` shows it failing on a view of the wrong corner) |
