@@ -43,7 +43,9 @@ set handle [open $top_build/12_finish_timing.rpt w]
 # can pass with the top's share over the slice port budget (u_slice1/rpt_valid
 # 13.2 ps over in the seventh flat run, with 196 ps of setup to spare). Those
 # shares get faster cells here, 8 ps inside the budget, since this estimate
-# read up to 3.5 ps off the flat figures (port_budgets.tcl).
+# read up to 3.5 ps off the flat figures on inputs, and flat timing read
+# outputs up to 7.2 ps over it on run D's layouts once the wire from the pin
+# counts twice (port_budgets.tcl).
 source flow/top/port_budgets.tcl
 meet_port_budgets 8.0 5.0 $handle
 

@@ -42,6 +42,19 @@ proc slice_port_budgets {ports} {
 # input's latest arrival, or an output's earliest required time as an output
 # delay, both from the mean late arrival at the slice's registers. Returns
 # the figure and the top's cells on that path, slowest stage first.
+#
+# Flat timing reads an output at the slice's port driver, since the slice pin
+# has no timing node there, so its share holds the whole net from that driver
+# to the top's first load. The view's arc ends at the pin with the net's load
+# lumped there, and the top times the wire from the pin. On run D's layouts
+# this read u_slice7/qh_data[3] 25.9 ps under flat timing (703.7 against
+# 729.6 ps): the slice's BUFx2 port driver sees 24.7 fF, where the slice's
+# constraints give it 10 fF, and flat timing put 55.2 ps on the wire where
+# the top put 32.1 ps. An output's share therefore counts the wire from the
+# pin to its first load once more. Over every output within 30 ps of its
+# budget in that run, flat timing then read at most 1.7 ps over this figure,
+# and within 150 ps at most 7.2 ps over it, under the 8 ps guard of the
+# finish stage (12_finish.tcl).
 proc port_share {pin direction clock register_arrival} {
   set name [get_full_name $pin]
   set slice [get_full_name [get_cells -of_objects $pin]]
@@ -58,11 +71,15 @@ proc port_share {pin direction clock register_arrival} {
     }
     set end [lindex $ends 0]
     set at_pin {}
+    set first_load {}
     set previous {}
     set stages {}
     foreach point [get_property $end points] {
       set point_pin [get_property $point pin]
       set arrival [get_property $point arrival]
+      if {$at_pin ne {} && $first_load eq {}} {
+        set first_load $arrival
+      }
       if {[get_full_name $point_pin] eq $name} {
         set at_pin $arrival
       }
@@ -81,8 +98,12 @@ proc port_share {pin direction clock register_arrival} {
     if {$direction eq "input"} {
       set value [expr {$at_pin - $register_arrival}]
     } else {
+      if {$first_load eq {}} {
+        error "$name: no load after the pin on its worst path"
+      }
       set required [expr {$at_pin + [get_property $end slack]}]
-      set value [expr {[dict get $clock period] + $register_arrival - [dict get $clock setup] - $required}]
+      set value [expr {[dict get $clock period] + $register_arrival - [dict get $clock setup] - $required
+                       + ($first_load - $at_pin)}]
     }
     if {$figure eq {} || $value > $figure} {
       set figure $value
