@@ -199,9 +199,13 @@ close $handle_nets
 puts "nets changed by the repair: [llength $touched], wires removed: $cleared"
 
 # The flags of the stage's first global route: global_route sets them anew
-# on every call (9_groute.tcl).
+# on every call (9_groute.tcl). Congestion left here does not stop the
+# stage: in run E's second round the 42 nets routed again left an overflow
+# of one track on M2, and GRT-0116 ended the run there. The detailed route
+# that follows judges the wires, and the round fails on any violation it
+# leaves. The congestion table goes to the log.
 global_route -end_incremental -resistance_aware -critical_nets_percentage 30 \
-  -congestion_report_file $top_build/${to}_congestion.rpt
+  -congestion_report_file $top_build/${to}_congestion.rpt -allow_congestion -verbose
 set route_start [clock seconds]
 set route_mode incremental
 set violations 0
