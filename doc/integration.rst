@@ -20,9 +20,14 @@ Run D (runs/2026-12-27-eco-route-sessions.rst, commit ``1d21c11``) rebuilt
 both levels in a folder that started empty and signed each off at the release
 bars. Its flat timing passes every hold row, the two above among them, and
 misses one setup row, ``qh_data`` by 14.6 ps at ``u_slice7/qh_data[3]``, so
-the subsystem is not signed off there either. The figures in these notes are
-still those of the runs they name; none was taken again from run D except
-where that run is named.
+the subsystem is not signed off there either. Run E
+(runs/2026-12-28-output-share.rst, commits ``83967ab`` and ``1cdebe1``)
+rebuilt both levels from an empty folder with the cause of that miss fixed in
+the top's finish; its slice signed off at the release bars, its top's second
+ECO round was completed outside make, and its flat timing passes every row,
+but the top's sign-off of its layouts had not ended when these notes were
+written. The figures in these notes are still those of the runs they name;
+none was taken again from runs D or E except where that run is named.
 
 Every figure below names the run that made it, and the runs are listed with
 their records at the end. Unless a table says it comes from the release run,
@@ -573,7 +578,13 @@ budgets, and are given in the slice port budget table document.
      - 0
 
 ``clk`` has no budget. Every port is driven by a BUFx4 and loads 10 fF in the
-constraints.
+constraints. Some of the slice's port drivers are small (``qh_data`` leaves
+through a BUFx2), so a design that hangs much more than 10 fF of wire on an
+output should buffer it near the pin, or count the whole net from the
+slice's driver against the output's budget: in run D the top loaded
+``u_slice7/qh_data[3]`` with 24.7 fF, flat timing put 55.2 ps on that net,
+and the top's timing through the view gave the wire from the pin 32.1 ps
+(runs/2026-12-28-output-share.rst).
 
 Scan and reset
 ~~~~~~~~~~~~~~
@@ -616,7 +627,11 @@ view-check`` finds the view within 3 ps of flat timing on 61 of 84 figures
 (port group, corner, early or late): within 3.9 ps at SS, 3.5 ps at TT and
 8.3 ps at FF on every group but the scan ports (``qh_data`` late at FF, the
 view earlier), and 19.2 ps apart on the scan inputs at SS and 18.8 ps on the
-scan outputs at FF (release run record, The slice's timing view). A design
+scan outputs at FF (release run record, The slice's timing view). On run D's
+layouts the same check finds 69 of 84 figures within 3 ps: within 5.6 ps on
+every group but the scan ports (``qh_data`` late at FF, the view earlier),
+and up to 8.5 ps apart on the scan inputs and 16.6 ps on the scan outputs
+(run record The top's estimate of an output share, and run E). A design
 that times the slice through the view alone should keep about 10 ps of hold
 margin on paths that the slice launches and 20 ps on the scan ports, or time
 the subsystem flat as the release run does.

@@ -1167,9 +1167,24 @@ insertion that its view stage writes, and puts a delay cell after an output
 pin (driving all its loads) or ahead of an input pin whose share comes within
 12 ps of its budget, as long as the pin's setup share and the setup paths
 through it keep 30 ps. A rerun of the release top's ECO rounds with this
-repair gave every row a margin of zero or more in flat timing; no signed-off
-build has it yet (run record Hold shares of the slice ports, and make signoff
-from an empty folder).
+repair gave every row a margin of zero or more in flat timing (run record
+Hold shares of the slice ports, and make signoff from an empty folder), and
+in run D, whose levels both signed off with it, every hold row passed (run
+record The top's first ECO round routed in a session of its own, and run D).
+
+The setup rows are kept the same way, in the top's finish: a pin whose setup
+share comes within 8 ps of its budget gets faster Vt flavours on the top's
+cells of its worst path, slowest stage first, as long as hold through each
+cell keeps 5 ps. Flat timing reads an output's share from the slice's port
+driver, since the slice pin has no timing node there, so the share holds
+the whole net from that driver to the top's first load; the view's arc
+ends at the pin with that net's load lumped there. Where the top loads an
+output well over the 10 fF that the slice constraints set, the two differ:
+in run D, ``u_slice7/qh_data[3]`` drove 24.7 fF, the top's estimate read
+25.9 ps under flat timing, and the row missed by 14.6 ps. The finish
+therefore counts the wire from an output pin to its first load twice, which
+bounded flat timing within 1.7 ps for every output within 30 ps of its
+budget in that run (run record The top's estimate of an output share).
 
 Special rows
 ~~~~~~~~~~~~

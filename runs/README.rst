@@ -529,6 +529,46 @@ estimate. Area is the die.
      - 0
      - 364,585
      - 2026-12-27-eco-route-sessions
+   * - trial: the finish at ``83967ab`` on run D's second ECO round
+     - top
+     - finish and flat timing: PASS, every row at zero or more (``qh_data`` +11.4)
+     - +5.9
+     - 0
+     - +4.8 (flat, FF)
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-28-output-share
+   * - run E, from an empty folder at ``165ad3a``, then ``83967ab``
+     - slice
+     - sign-off, both modes, release bars: PASS
+     - +7.4
+     - 0
+     - +3.5 (+16.2 at SS)
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-28-output-share
+   * - run E
+     - top
+     - second ECO round: stopped on GRT-0116 (overflow 1 on M2)
+     -
+     -
+     -
+     - 1
+     -
+     - 364,585
+     - 2026-12-28-output-share
+   * - run E continued: second ECO round, finish and GDS at ``1cdebe1`` outside make
+     - top
+     - routed clean; flat timing PASS, every row at zero or more; sign-off not ended
+     - +8.4 (flat)
+     - 0
+     - +6.5 (flat, FF)
+     - 0
+     - router 0
+     - 364,585
+     - 2026-12-28-output-share
 
 The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
 of the runs above called for an RTL change. A later change needs a reason from

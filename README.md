@@ -27,7 +27,7 @@ of paths through an SRAM, IR drop, power) are estimates.
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +9.4 ps, top +5.9 ps, flat +5.9 ps | slice sign-off, top sign-off, flat timing |
 | hold at SS, TT and FF | 10 ps uncertainty | slice +13.2 / +10.3 / +6.7 ps at SS / TT / FF; top +27.4 / +15.7 / +5.0 ps; flat +27.4 ps at SS, +4.8 ps at FF | slice sign-off, top sign-off, flat timing |
-| clock-pin slew at TT | at most 60 ps | slice 48.7 ps, top 36.0 ps at the registers; 58.7 ps at the slice pin `u_slice0/clk` in the top's finish report (66.8 ps at SS), which the sign-off does not judge | slice sign-off, top sign-off, top finish |
+| clock-pin slew at TT | at most 60 ps | slice 48.7 ps, top 36.0 ps at the registers; 58.7 ps at the slice pin `u_slice0/clk` in the top's finish report (66.8 ps at SS), which the sign-off does not judge; run E's top **61.1 ps** there | slice sign-off, top sign-off, top finish |
 | port registers from the mean clock arrival | at most 50 ps | slice 31.4 ps, top 22.6 ps | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
@@ -40,7 +40,7 @@ of paths through an SRAM, IR drop, power) are estimates.
 | SLVT share | at most 32% per level | slice 5.5%, top 2.7% of the final netlists' cells | own checks |
 | static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.17%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
 | DRC and LVS | clean | both clean, DRC on the command's sample of windows (slice 68 of 336, top 738 of 3,686) | slice sign-off, top sign-off |
-| one slice constraint set in eight places | flat timing passes | **fails**: every slack passes and every hold row passes; one slice port row misses its setup budget, `qh_data` by 14.6 ps at `u_slice7/qh_data[3]` | flat timing |
+| one slice constraint set in eight places | flat timing passes | run D **fails**: every slack and every hold row passes, one slice port row misses its setup budget, `qh_data` by 14.6 ps at `u_slice7/qh_data[3]`; run E (its top completed outside make, no top sign-off yet) passes every row, narrowest `lki_data` hold +6.5 ps, `qh_data` setup +22.5 ps | flat timing |
 | scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices | own checks |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 20 of 20 by the main runs, top 28 of 30 and 18 of 20 | slice sign-off, top sign-off |
 | power at TT | | 566.9 mW on the workload (estimate) | top sign-off |
@@ -56,14 +56,24 @@ The figures above are run D's, at commit `1d21c11`.
 - Each level has **SIGNOFF PASS** at the release bars in both modes, nothing
   open (slice 29 checks, top 30), every main figure within 2% of
   `runs/signoff.csv`.
-- **The subsystem is not signed off**: flat timing across both levels fails one
-  row of the slice port budget table, `qh_data` setup at `u_slice7/qh_data[3]`,
-  729.6 ps against a budget of 715 ps (-14.6 ps), in both modes. The top's
-  finish estimates an output's share from the slice's mean late register
-  insertion (346.8 ps at SS), and flat timing puts the slices' registers 360 to
-  365 ps after the cells behind their clk pins, so the estimate read at least
-  22 ps low there. The cause of that gap was not found. The row stands in
-  `signoff/pending`.
+- **The subsystem is not signed off**: flat timing across run D's levels
+  fails one row of the slice port budget table, `qh_data` setup at
+  `u_slice7/qh_data[3]`, 729.6 ps against a budget of 715 ps (-14.6 ps), in
+  both modes. The cause is found: flat timing reads an output's share from
+  the slice's port driver and counts the whole net to the top's first load,
+  while the top's finish, timing through the slice view, counted the wire
+  from the pin. That pin drives 24.7 fF where the slice constraints set
+  10 fF, and the estimate read 25.9 ps low. The finish now counts the wire
+  twice (commit `83967ab`); run again on run D's layouts it swapped four
+  buffers of that path and flat timing passed every row.
+- Run E (`runs/2026-12-28-output-share.rst`) rebuilt both levels from an
+  empty folder with that finish. The slice signed off at the release bars
+  (29 checks). The top's second ECO round stopped on a global-route overflow
+  of one M2 track; the round now lets the detailed route judge such an
+  overflow (commit `1cdebe1`), and run outside make it routed clean. On those
+  layouts flat timing passes every slack and every row, and the scan shift,
+  four-state reset and SLVT checks pass. The top's sign-off of them had not
+  ended when this was written, so run E has no top verdict and no IR sum.
 - Every hold row of that table passes now, the two that failed in release 1.0
   among them (`lko_data` +17.2 ps, `scan_out` +37.8 ps): the top's second ECO
   round adds delay cells where a slice port's hold share comes within 12 ps of
@@ -76,14 +86,17 @@ The figures above are run D's, at commit `1d21c11`.
 - The scan shift of every chain, the four-state reset simulation, the SLVT
   share and the flat IR sum pass.
 - Run D is two make commands in one folder that started empty, at two
-  commits whose stage inputs have the same content for the first part. No
-  single `make signoff` has yet gone from an empty folder to the end at one
-  commit.
-- Open as well: the slice's timing view is within 3 ps of flat timing on 61 of
-  84 figures only, measured on the release 1.0 layouts and not again on run
-  D's; the slice pins see up to 66.8 ps of clock slew at SS (58.7 ps at TT);
-  the narrowest passing margins are flat hold at FF (+4.8 ps), `scan_in` setup
-  in shift (+6.0 ps) and `lki_data` setup (+9.0 ps).
+  commits whose stage inputs have the same content for the first part; run
+  E is one make command at two commits that stopped in the top's second ECO
+  round. No single `make signoff` has yet gone from an empty folder to the
+  end at one commit.
+- Open as well: the slice's timing view is within 3 ps of flat timing on 69 of
+  84 figures only (run D's layouts; the scan ports differ most); the slice
+  pins see up to 66.8 ps of clock slew at SS and 58.7 ps at TT in run D, and
+  61.1 ps at TT in run E, over the 60 ps bar;
+  the narrowest passing margins in run D are flat hold at FF (+4.8 ps),
+  `scan_in` setup in shift (+6.0 ps) and `lki_data` setup (+9.0 ps). The
+  `qh_data` row stays in `signoff/pending` until a signed-off build passes it.
 
 The records in `runs/` give the causes and the next steps, and
 `doc/integration.rst` gives what a chip needs to place the subsystem or the
