@@ -253,7 +253,11 @@ foreach net [$block getNets] {
 }
 puts "nets changed by the repair: $touched, nets routed again: $cleared"
 
-global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt
+# Congestion left by the few nets routed again does not stop the stage, as
+# in the top's ECO rounds (flow/top/11_eco.tcl, where run E's second round
+# stopped on GRT-0116 over one M2 track): the detailed route judges the wires.
+global_route -end_incremental -congestion_report_file $report_dir/11_eco_congestion.rpt \
+  -allow_congestion -verbose
 
 detailed_route -output_drc $report_dir/11_eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -323,7 +323,8 @@ if {[llength $new_buffers] > 0} {
     }
   }
 }
-global_route -end_incremental
+# congestion left here goes to the detailed route, as in the ECO stage
+global_route -end_incremental -allow_congestion -verbose
 # An incremental detailed route can stop on a pin that has lost its access
 # points (DRT-1231, on a report queue flop of a clean build, beside none of
 # the changed cells). The pins are read from this stage's log, the wires of
