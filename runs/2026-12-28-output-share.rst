@@ -156,6 +156,9 @@ sign-off and the own checks of the top did not run in the make command.
 Commit ``1cdebe1`` lets the incremental global route of an ECO round end
 with congestion and print its table; the detailed route that follows
 judges the wires, and the round still fails on any violation it leaves.
+Commit ``f73b3ec`` gives the slice's ECO and Vt stages the same flag. Those
+stages have left no congestion on record, the flag changes nothing where
+none is left, and they have not run with it yet.
 
 Run E, continued
 ~~~~~~~~~~~~~~~~
