@@ -194,10 +194,15 @@ the new flag changes nothing.
   through the slices (11,020 cycles). Four-state reset simulation: **PASS**,
   both orders of the reset pins.
 - The top's sign-off at the release bars was started on these layouts at
-  04:55 UTC (``-j 9``, beside the checks above) and had not ended when this
-  record was written, so the flat IR sum, which reads both levels' sign-off
-  runs, did not run either. No sign-off verdict of the top is claimed for
-  run E.
+  04:55 UTC (``-j 9``, beside the checks above and a CI dry run) and had not
+  ended when this record was written, so the flat IR sum, which reads both
+  levels' sign-off runs, did not run either. By 06:00 UTC its log showed 20
+  checks passed and none failed: lock, size, structure, design, equiv,
+  coverage, bench, rtl, gatesim, mutants, grid, placement, lvs, macros,
+  power, crossings, electrical, parasitics, corners and slack (30 of 30
+  items). Constrained, clocks, exceptions, sdc, ir, routing, drc, levels,
+  goals and record had not reported. No sign-off verdict of the top is
+  claimed for run E.
 
 What is left
 ------------

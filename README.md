@@ -73,7 +73,8 @@ The figures above are run D's, at commit `1d21c11`.
   overflow (commit `1cdebe1`), and run outside make it routed clean. On those
   layouts flat timing passes every slack and every row, and the scan shift,
   four-state reset and SLVT checks pass. The top's sign-off of them had not
-  ended when this was written, so run E has no top verdict and no IR sum.
+  ended when this was written (20 checks passed by then, slack among them,
+  none failed), so run E has no top verdict and no IR sum.
 - Every hold row of that table passes now, the two that failed in release 1.0
   among them (`lko_data` +17.2 ps, `scan_out` +37.8 ps): the top's second ECO
   round adds delay cells where a slice port's hold share comes within 12 ps of
