@@ -82,6 +82,12 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# A register left about 90 um from its leaf buffer read 75.5 ps of clock
+# slew at TT after routing, against 60, with the leaf buffer at BUFx12.
+source [file join [file dirname [info script]] .. common clock_leaves.tcl]
+lassign [move_far_registers $block 40 [[ord::get_db] findMaster BUFx4_ASAP7_75t_$asap7_primary_suffix]] moved far_index
+puts "registers far from their leaf: $moved moved, $far_index given a leaf buffer of their own"
+
 # Port budgets follow the tree, so the constraints are read again with the
 # clocks propagated and the inputs referred to the mean register arrival.
 set ::clock_tree_built 1

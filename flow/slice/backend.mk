@@ -9,7 +9,7 @@ slice-cts: $(SLICE)/8_cts.odb
 # Repair sees both corners. The source latency of the slow corner stands for
 # both, since it only shifts the port paths against the reference register.
 STAMP_INPUTS_slice_cts := $(SLICE_COMMON) flow/slice/8_cts.tcl flow/slice/channel_fences.tcl \
-  flow/slice/backend_procs.tcl $(SLICE_SDC)
+  flow/slice/backend_procs.tcl flow/common/clock_leaves.tcl $(SLICE_SDC)
 $(SLICE)/8_cts.odb: $(SLICE)/6_repair.odb $(BUILD)/stamps/slice_cts.hash
 	$(call slice_openroad,8_cts,FLOW_CORNERS="SS FF" URR_CORNER=SS)
 	@cat $(SLICE)/reports/8_cts_timing.rpt

@@ -88,81 +88,10 @@ proc loads_of {net} {
 
 # Even so, a few registers sit 100 to 160 um from their leaf buffer (one
 # station's output registers among the next station's), and their clock
-# pins read up to 190 ps of slew. Each moves to the nearest leaf of the
-# same gated or free tree, if one is nearer than 40 um and than half the
-# present distance. A free tree is named by its root net, so that a
-# register never changes clocks: with one name for every free tree, seven
-# clk registers were moved onto reg_clk leaves.
+# pins read up to 190 ps of slew; left on the long wire, station 1's
+# out_data[121] read 127 ps at TT after routing, against 60.
 source flow/top/clock_groups.tcl
-
-set register_nets {}
-set leaves [dict create]
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" \
-      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set registers 0
-  set branches 0
-  foreach iterm [$net getITerms] {
-    incr registers [is_register $iterm]
-    incr branches [is_branch $iterm]
-  }
-  if {$registers > 0} {
-    lappend register_nets $net
-    if {$branches == 0} {
-      dict lappend leaves [tree_domain $net] $net
-    }
-  }
-}
-set moved 0
-set far_registers {}
-foreach net $register_nets {
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set candidates {}
-  if {[dict exists $leaves [tree_domain $net]]} {
-    set candidates [dict get $leaves [tree_domain $net]]
-  }
-  foreach iterm [$net getITerms] {
-    if {![is_register $iterm]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= 40 * $dbu} {
-      continue
-    }
-    set best {}
-    set best_distance [expr {min(40 * $dbu, $distance / 2)}]
-    foreach other $candidates {
-      lassign [[$other getFirstOutput] getAvgXY] found other_x other_y
-      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other ne $net && $other_distance < $best_distance} {
-        set best $other
-        set best_distance $other_distance
-      }
-    }
-    if {$best eq {}} {
-      lappend far_registers $iterm
-    } else {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-    }
-  }
-}
-
-# A register with no nearer leaf of its own tree gets a leaf buffer of its
-# own beside it. Left on the long wire, station 1's out_data[121] read 127
-# ps of clock slew at TT after routing, against 60.
-set far_index 0
-foreach iterm $far_registers {
-  lassign [$iterm getAvgXY] found x y
-  clock_buffer clk_far_$far_index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getNet] \
-    [list $iterm] [[ord::get_db] findMaster BUFx4_ASAP7_75t_$asap7_primary_suffix]
-  incr far_index
-}
+lassign [move_far_registers $block 40 [[ord::get_db] findMaster BUFx4_ASAP7_75t_$asap7_primary_suffix]] moved far_index
 puts "registers far from their leaf: $moved moved, $far_index given a leaf buffer of their own"
 
 # The tree builder balances each clock gate by its own estimate of the

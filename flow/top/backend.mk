@@ -23,7 +23,7 @@ top-finish: $(TOP_DIR)/final.gds
 # slice's views and GDS are prerequisites, so that a clean checkout builds
 # the slice first. While the slice is being worked on, keep make off it with
 # -o build/slice/final.gds and -o on each view.
-STAMP_INPUTS_top_cts := $(TOP_BACKEND) flow/top/8_cts.tcl flow/top/clock_groups.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+STAMP_INPUTS_top_cts := $(TOP_BACKEND) flow/top/8_cts.tcl flow/top/clock_groups.tcl flow/common/clock_leaves.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
 $(BUILD)/stamps/top_cts.hash: $(TOP_VIEW_FILES)
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/6_repair.odb $(BUILD)/stamps/top_cts.hash
 	$(call top_backend,8_cts,FLOW_CORNERS="SS FF")
@@ -39,7 +39,7 @@ TOP_SLICE_HOLD_EXTRA ?= SS 0 FF 0
 # global route on M2 to M7, with layers assigned by wire resistance, then
 # setup and hold repair on its wires, with margins from their correlation
 # with the extracted wires
-STAMP_INPUTS_top_groute := $(TOP_BACKEND) flow/top/9_groute.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
+STAMP_INPUTS_top_groute := $(TOP_BACKEND) flow/top/9_groute.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl flow/common/clock_leaves.tcl \
   flow/slice/backend_procs.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
 $(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb $(BUILD)/stamps/top_groute.hash
 	$(call top_backend,9_groute,FLOW_CORNERS="SS FF" SLICE_HOLD_EXTRA="$(TOP_SLICE_HOLD_EXTRA)")
@@ -55,7 +55,7 @@ $(TOP_DIR)/10_droute.odb $(TOP_DIR)/10_droute.spef &: $(TOP_DIR)/9_groute.odb $(
 # the round changed (flow/top/11_eco.tcl). The second reads the first's
 # layout, extracted here.
 TOP_INSERTION_FILES := $(foreach corner,SS FF,$(TOP_SLICE_VIEWS)/urr_slice_$(corner).insertion)
-STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_route.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl \
+STAMP_INPUTS_top_eco := $(TOP_BACKEND) flow/top/11_eco.tcl flow/top/eco_route.tcl flow/top/eco_procs.tcl flow/top/clock_groups.tcl flow/common/clock_leaves.tcl \
   flow/slice/backend_procs.tcl flow/top/port_budgets.tcl scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc \
   flow/slice/extract.tcl $(TOP_SDC) \
   $(TOP_VIEW_FILES) $(TOP_INSERTION_FILES)

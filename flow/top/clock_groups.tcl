@@ -4,43 +4,7 @@
 # drives registers only. Each group can carry a chain of BUFx4 pads ahead
 # of its gate or leaf buffer, which sets its mean arrival against the rest.
 
-# A free tree is named by its root net, a gated one by its clock gate, so
-# that a register never changes clocks when it is moved between leaves.
-proc tree_domain {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return "free [$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![string match BUF* $master]} {
-      return "free [$net getName]"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-proc is_register {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] \
-    && ![string match ICG* [$master getName]]}]
-}
-
-proc is_branch {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {![$iterm isInputSignal]} {
-    return 0
-  }
-  if {[string match ICG* $master]} {
-    return 1
-  }
-  return [expr {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"}]
-}
+source flow/common/clock_leaves.tcl
 
 # Register clock pins behind a net, through tree buffers and clock gates.
 # Dummy loads have no output net and are passed over.
