@@ -628,13 +628,19 @@ view-check`` finds the view within 3 ps of flat timing on 61 of 84 figures
 8.3 ps at FF on every group but the scan ports (``qh_data`` late at FF, the
 view earlier), and 19.2 ps apart on the scan inputs at SS and 18.8 ps on the
 scan outputs at FF (release run record, The slice's timing view). On run D's
-layouts the same check finds 69 of 84 figures within 3 ps: within 5.6 ps on
-every group but the scan ports (``qh_data`` late at FF, the view earlier),
-and up to 8.5 ps apart on the scan inputs and 16.6 ps on the scan outputs
-(run record The top's estimate of an output share, and run E). A design
-that times the slice through the view alone should keep about 10 ps of hold
-margin on paths that the slice launches and 20 ps on the scan ports, or time
-the subsystem flat as the release run does.
+layouts the same check finds 69 of 84 figures within 3 ps, and on run E's 68
+of 84 (run record Where the slice view and flat timing still differ). At
+single pins on run E's layouts the view and flat timing differ by up to 10.0
+ps outside the scan ports (``u_slice7/qh_data[11]`` late at FF, the view
+earlier) and by up to 36.5 ps on them (``u_slice5/scan_in[3]``, more setup
+slack through the view). Two causes remain, and neither can be stated in a
+Liberty view: the view lumps the slice's clock net behind ``clk`` (15.67 fF)
+at the pin, which makes the top's column buffers about 3 ps slower at SS
+than flat timing does, and an output's tables take the top's wire as a load
+lumped at the pin, which departs from flat timing where that wire is long
+and resistive. A design that times the slice through the view alone should
+keep 10 ps of setup and hold margin on paths through the slice pins and 40 ps
+on the scan ports, or time the subsystem flat as ``make signoff`` does.
 
 .. list-table:: Previous slice timing view against flat timing, before the correction (runs/2026-12-26-top-eco-rounds.rst and runs/2026-12-26-eco-round6.rst)
    :header-rows: 1

@@ -204,6 +204,22 @@ the new flag changes nothing.
   goals and record had not reported. No sign-off verdict of the top is
   claimed for run E.
 
+The rest of the top's sign-off of run E
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off started at 04:55 stopped with the session at about 06:00,
+after its slack check. The checks that had not reported ran again on the
+same layouts from 06:25 as ``signoff run signoff/condor_urr.toml --only
+constrained,clocks,exceptions,sdc,ir,routing,drc,levels,goals`` (three
+cores, low priority, beside run F), which is no sign-off: a release run
+takes no ``--only``. Constrained, clocks, exceptions, sdc, ir (VDD 1.89%,
+VSS 1.77% against 2.5%), routing, drc and levels passed. Goals failed as a
+partial run must: it reads figures that only the checks of the first run
+measured (die area, the bench figures), and this run had none of them.
+Together the two runs passed every check of the top but goals and record,
+which were not judged on these layouts, so run E has no top verdict and
+no IR sum.
+
 What is left
 ------------
 

@@ -51,53 +51,26 @@ shows where the flops go. Every level stays under its ceiling.
 
 ## Status
 
-The figures above are run D's, at commit `1d21c11`.
+The table above still gives run D's figures. Run F (`runs/2026-12-28-run-f.rst`)
+is the first `make signoff` at one commit (`6ee5a48`) from an empty folder to
+the end, with no step outside make:
 
-- Each level has **SIGNOFF PASS** at the release bars in both modes, nothing
-  open (slice 29 checks, top 30), every main figure within 2% of
-  `runs/signoff.csv`.
-- **The subsystem is not signed off**: flat timing across run D's levels
-  fails one row of the slice port budget table, `qh_data` setup at
-  `u_slice7/qh_data[3]`, 729.6 ps against a budget of 715 ps (-14.6 ps), in
-  both modes. The cause is found: flat timing reads an output's share from
-  the slice's port driver and counts the whole net to the top's first load,
-  while the top's finish, timing through the slice view, counted the wire
-  from the pin. That pin drives 24.7 fF where the slice constraints set
-  10 fF, and the estimate read 25.9 ps low. The finish now counts the wire
-  twice (commit `83967ab`); run again on run D's layouts it swapped four
-  buffers of that path and flat timing passed every row.
-- Run E (`runs/2026-12-28-output-share.rst`) rebuilt both levels from an
-  empty folder with that finish. The slice signed off at the release bars
-  (29 checks). The top's second ECO round stopped on a global-route overflow
-  of one M2 track; the round now lets the detailed route judge such an
-  overflow (commit `1cdebe1`), and run outside make it routed clean. On those
-  layouts flat timing passes every slack and every row, and the scan shift,
-  four-state reset and SLVT checks pass. The top's sign-off of them had not
-  ended when this was written (20 checks passed by then, slack among them,
-  none failed), so run E has no top verdict and no IR sum.
-- Every hold row of that table passes now, the two that failed in release 1.0
-  among them (`lko_data` +17.2 ps, `scan_out` +37.8 ps): the top's second ECO
-  round adds delay cells where a slice port's hold share comes within 12 ps of
-  its budget.
-- The top's first ECO round now routes in an OpenROAD session of its own.
-  When the router stops on a pin without access points, a new session routes
-  again with that instance's nets cleared. In runs A, B and C it had routed
-  again in the same session and ended with 37 to 73 violations. In run D the
-  first session stopped on such a pin and the second routed clean.
-- The scan shift of every chain, the four-state reset simulation, the SLVT
-  share and the flat IR sum pass.
-- Run D is two make commands in one folder that started empty, at two
-  commits whose stage inputs have the same content for the first part; run
-  E is one make command at two commits that stopped in the top's second ECO
-  round. No single `make signoff` has yet gone from an empty folder to the
-  end at one commit.
-- Open as well: the slice's timing view is within 3 ps of flat timing on 69 of
-  84 figures only (run D's layouts; the scan ports differ most); the slice
-  pins see up to 66.8 ps of clock slew at SS and 58.7 ps at TT in run D, and
-  61.1 ps at TT in run E, over the 60 ps bar;
-  the narrowest passing margins in run D are flat hold at FF (+4.8 ps),
-  `scan_in` setup in shift (+6.0 ps) and `lki_data` setup (+9.0 ps). The
-  `qh_data` row stays in `signoff/pending` until a signed-off build passes it.
+- Flat timing PASS with every slice port row at zero or more (setup +10.4 ps,
+  hold +27.7 ps at SS and +6.0 ps at FF; narrowest row `lki_data` setup
+  +10.5 ps), scan shift, four-state reset, SLVT share and flat IR sum (VDD
+  2.07%, VSS 1.94%) PASS.
+- **Not signed off**: the slice's sign-off fails one item, clock-pin slew
+  75.5 ps at TT on `u_bank3.cb_row[0]_reg/CLK` (bar 60 ps), and the top's
+  fails only `levels`, which follows from it; every other check of both
+  levels passed (top setup +10.4 ps, hold +7.9 ps at FF). Both stand in
+  `signoff/pending`.
+- The cause, a register left 90 um from its leaf buffer by the slice's clock
+  tree, is fixed in commit `eaefd53` (the top's far-register step now runs at
+  both levels); a slice built with it from run F's placement reads 35.4 ps.
+  No full run has been made at that commit.
+- The slice's timing view is within 3 ps of flat timing on 71 of 84 figures
+  on run F's layouts; `runs/2026-12-28-view-limits.rst` gives the causes,
+  which lie in the layout beside the pins and are not in the flow.
 
 The records in `runs/` give the causes and the next steps, and
 `doc/integration.rst` gives what a chip needs to place the subsystem or the
