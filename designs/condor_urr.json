@@ -31,6 +31,7 @@
     "rtl/top/urr_rpt_output.sv",
     "rtl/top/urr_rpt_station.sv",
     "rtl/top/urr_rr_arbiter.sv",
+    "rtl/top/urr_sync_noreset.sv",
     "rtl/top/urr_time_base.sv"
   ],
   "inc": [],

@@ -283,7 +283,9 @@ starts only after ``reg_ack`` has fallen. ``reg_rdata`` is zero while
 
 All RW registers reset to zero under ``reg_rst_n``. Writes to ``STATUS`` and
 ``SECONDS`` are acknowledged and ignored. ``SECONDS`` may lag the core's count
-by up to three ``reg_clk`` cycles.
+by up to three ``reg_clk`` cycles. ``SECONDS`` and ``STATUS`` core ready are
+core-domain state: ``reg_rst_n`` does not clear them, and the first access after
+it reads them true.
 
 A write to ``COMMAND`` with go set starts a limit write for the given rule with
 the staged ``LIMIT`` and ``BASE`` words. Its ``reg_ack`` is withheld while a

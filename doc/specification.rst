@@ -343,7 +343,9 @@ The core side also sends a ``command active`` level (high from sampling until
 to the register side through synchronizers. The register side starts a command
 only while ready is seen high and ``command active`` is seen low. Its
 synchronizer of ``command active`` resets to high, so after a register reset the
-port waits until the core end is seen idle. When the core finishes a command
+port waits until the core end is seen idle. The synchronizers of ready and of
+the seconds count take no reset, so a register reset leaves their copies of
+core-domain state true for the first access after it. When the core finishes a command
 and sees ``request`` low, it returns to idle without raising ``done``. The
 register side also needs ``done`` seen low before it starts a command, since the
 ``done`` and ``command active`` synchronizers can differ by a cycle.
@@ -380,8 +382,8 @@ taken in those cycles is lost with the rest of the domain's state.
        ends the command with ``aborted`` set.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - Clears the register domain: staged words, ``COMMAND``, ``STATUS`` and
-       ``request``. A command already sampled by the core is completed once and
+     - Clears the register domain: staged words, ``COMMAND``, ``STATUS`` busy
+       and aborted, and ``request``. A command already sampled by the core is completed once and
        is not reported as done. A new command waits until the core end is seen
        idle. Event, report and notice traffic is not affected.
    * - both

@@ -92,7 +92,7 @@ begin
   aborted := false;
   seen_done := false;
   seen_active := true;
-  seen_ready := false;
+  -- the ready synchronizer takes no reset: it keeps its copy of core-domain state
   -- the staged words are cleared with the rest of the domain
   undefine held;
   held.valid := false;
@@ -126,6 +126,7 @@ end;
 startstate
 begin
   reset_register_domain();
+  seen_ready := false;
   reset_core_domain();
   phase := RUNNING;
   reset_sender();

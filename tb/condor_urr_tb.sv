@@ -1484,6 +1484,7 @@ module condor_urr_tb;
     int target;
     real release_ns;
     power_on();
+    first_reads_after_reg_resets();
 
     for (int i = 0; i < 8; i++)
       command_ok(rule_of(i, 9, i % 4), 1'b0, limit_word(ON_EVTTH, '0, '0, '0, '0, 16'(20 + i), '0));
@@ -1553,6 +1554,85 @@ module condor_urr_tb;
     push_event(1, target, 1'b0, 32'd2048);
     wait_quiet();
     if (!scoreboard.settle_maybe(held, 1'b0)) fail("command sampled by the core before a register reset never ran");
+  endtask
+
+  // One read as the first access after a register reset of minimum length: raised
+  // in the first reg_clk cycle after reg_rst_n rises, or raised while reg_rst_n is
+  // low and held over the rise. The read must be acknowledged within four reg_clk
+  // edges of the rise and return the value given.
+  task automatic first_read_after_reg_reset(bit [3:0] address, bit held, bit [31:0] expected);
+    bit [31:0] data;
+    bit done;
+    int waited;
+    longint unsigned rise;
+    string how;
+    how = held ? "held over the reset" : "raised after the reset";
+    if (!held) begin
+      reg_reset_pulse(4);
+      rise = reg_cycle;
+      reg_access(1'b0, address, '0, data, done, 40, 1'b1);
+    end else begin
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      for (int i = 0; i < 6; i++) staged[i] = '0;
+      @(reg_step);
+      reg_we = 1'b0;
+      reg_addr = address;
+      reg_wdata = '0;
+      reg_req = 1'b1;
+      repeat (3) @(reg_step);
+      reg_rst_n = 1'b1;
+      rise = reg_cycle;
+      done = 1'b0;
+      waited = 0;
+      while (!done && waited < 40) begin
+        @(reg_step);
+        waited++;
+        if (reg_ack) done = 1'b1;
+      end
+      data = reg_rdata;
+      acked_cycle = reg_cycle;
+      reg_req = 1'b0;
+      if (done) begin
+        waited = 0;
+        while (reg_ack && waited < 16) begin
+          @(reg_step);
+          waited++;
+        end
+        if (reg_ack) fail("reg_ack did not fall after reg_req fell");
+      end
+    end
+    if (!done) begin
+      fail($sformatf("read of address %0d %s not acknowledged", address, how));
+      return;
+    end
+    if (int'(acked_cycle - rise) > 4)
+      fail($sformatf("read of address %0d %s acknowledged %0d reg_clk edges after the rise, bound 4",
+                     address, how, acked_cycle - rise));
+    if (data != expected)
+      fail($sformatf("first read of address %0d %s returns %h, expected %h", address, how, data, expected));
+    $display("reg_reset_read: address %0d %s reads %h after %0d reg_clk edges", address, how, data, acked_cycle - rise);
+    wait_reg_cycles(8);
+  endtask
+
+  // SECONDS and STATUS core ready are core-domain state, which a register reset
+  // does not touch (specification, Resets): the first access after reg_rst_n
+  // rises returns them, not a cleared copy. Runs after power-on, before any rule
+  // is armed, so that its sweeps raise nothing.
+  task automatic first_reads_after_reg_resets();
+    bit [31:0] data;
+    tick(7);
+    wait_cycles(2000);
+    reg_read(ADDR_SECONDS, data);
+    if (data != 32'd7) fail($sformatf("SECONDS reads %0d after 7 ticks", data));
+    for (int round = 0; round < 3; round++) begin
+      first_read_after_reg_reset(ADDR_SECONDS, 1'b0, {16'd0, 16'(ticks_driven)});
+      first_read_after_reg_reset(ADDR_STATUS, 1'b0, 32'h2);
+      first_read_after_reg_reset(ADDR_SECONDS, 1'b1, {16'd0, 16'(ticks_driven)});
+      first_read_after_reg_reset(ADDR_STATUS, 1'b1, 32'h2);
+      tick(1);
+      wait_cycles(200);
+    end
   endtask
 
   // Both resets at their minimum lengths from a random start, then traffic

@@ -87,18 +87,18 @@ module urr_reg_port
     .q    (active_seen)
   );
 
-  urr_sync u_ready_sync (
-    .clk  (reg_clk),
-    .rst_n(rst_n),
-    .d    (all_ready),
-    .q    (ready_seen)
+  // The ready level and the seconds count are core-domain state, which a
+  // register reset does not touch, so their synchronizers take no reset.
+  urr_sync_noreset u_ready_sync (
+    .clk(reg_clk),
+    .d  (all_ready),
+    .q  (ready_seen)
   );
 
-  urr_sync #(.WIDTH(SEC_W)) u_seconds_sync (
-    .clk  (reg_clk),
-    .rst_n(rst_n),
-    .d    (seconds_gray),
-    .q    (gray_seen)
+  urr_sync_noreset #(.WIDTH(SEC_W)) u_seconds_sync (
+    .clk(reg_clk),
+    .d  (seconds_gray),
+    .q  (gray_seen)
   );
 
   always_comb begin
