@@ -148,8 +148,8 @@ of 1,000 ps to its synchronizer with clock latency ignored. ``rst_n`` must stay
 low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
 ``reg_clk`` cycles (specification, Resets). After ``rst_n`` rises, the event
 ports stay not ready for 263 cycles while every slice clears its SRAMs
-(four-state reset simulation of the rebuilt top's final netlist, with both
-resets released together and with ``reg_rst_n`` first).
+(four-state reset simulation of the RTL, with both resets released together
+and with ``reg_rst_n`` first).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -844,11 +844,11 @@ Runs behind the figures
        SS and FF
      - Slice port budget table, section Eighth and ninth runs
      - the same layouts
-   * - scan shift simulation and four-state reset simulation of the rebuilt
-       top's final netlist
-     - scan shift through every chain of both levels and the top's four-state
-       reset run, on the final netlists of the rebuilt slice and top, all
-       passing, with ``make ir-sum``
+   * - scan shift simulation of the rebuilt top's final netlist and four-state
+       reset simulation of the RTL
+     - scan shift through every chain of both levels, on the final netlists of
+       the rebuilt slice and top, and the top's four-state reset run on the
+       RTL, all passing, with ``make ir-sum``
      - runs/2026-12-26-top-rebuild.rst (Sign-off)
      - the same layouts
    * - top sign-off of the rebuilt top

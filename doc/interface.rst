@@ -87,7 +87,7 @@ synchronous to ``reg_clk``. Every output leaves from a flop.
      - in
      - 1
      - 
-     - register clock, 200 MHz, asynchronous to ``clk``
+     - register clock, 200 MHz at most, down to 8 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -171,7 +171,9 @@ Quota-hold notices
 ~~~~~~~~~~~~~~~~~~
 
 A notice is valid in each cycle that ``qh_valid`` is high. There is no ready:
-the receiver must take one notice per cycle.
+the receiver must take one notice per cycle. A rule's notices leave in the order
+of the operations that raised them. Notices and reports are not ordered against
+each other.
 
 .. list-table:: Notice word
    :header-rows: 1
@@ -281,6 +283,8 @@ starts only after ``reg_ack`` has fallen. ``reg_rdata`` is zero while
      - 
      - read zero, writes ignored
 
+Bits outside the fields read zero and are not stored.
+
 All RW registers reset to zero under ``reg_rst_n``. Writes to ``STATUS`` and
 ``SECONDS`` are acknowledged and ignored. ``SECONDS`` may lag the core's count
 by up to three ``reg_clk`` cycles. ``SECONDS`` and ``STATUS`` core ready are
@@ -297,9 +301,9 @@ to ``COMMAND`` with go clear only updates the register. The staged words are
 sampled by the core after the ack, so the host must not change them until
 ``busy`` has fallen.
 
-``busy`` falls with ``aborted`` set if the core domain was reset while the
-command was in flight. Such a command may or may not have been written, but a
-core reset clears every rule anyway.
+A command ends with ``aborted`` set when the core reset acts before its write
+has issued. One whose write issued before the reset may end with ``aborted``
+set or clear. A core reset clears every rule anyway.
 
 Scan protocol
 ~~~~~~~~~~~~~
@@ -323,6 +327,9 @@ Outcomes where requests meet
      - both are counted exactly once. Their order is free.
    * - events for one rule on one port
      - applied in the order accepted
+   * - events for one rule on the two ports
+     - each port's events in accept order, the interleaving between the ports
+       free
    * - an event and a limit write on one rule
      - applied in the order in which they issue in the rule's bank, which is
        free. An event before the write is checked against the old limit word,
@@ -349,7 +356,9 @@ Outcomes where requests meet
        report and notice ports work on.
    * - first cycle after ``rst_n`` rises
      - an event is held (ready low) until initialisation ends. A register
-       command waits for core ready.
+       command waits for core ready. A tick in the first three ``clk`` edges
+       after ``rst_n`` rises is lost. Later ticks are counted, during
+       initialisation too.
    * - first cycle after ``reg_rst_n`` rises
      - the access is acknowledged once the reset has passed its
        synchronizer, on the fourth rising edge of ``reg_clk`` after the reset

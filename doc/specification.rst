@@ -24,7 +24,7 @@ document.
    * - levels
      - ``condor_urr`` (top), ``urr_slice`` (instances ``u_slice0`` to ``u_slice7``)
    * - clocks
-     - ``clk`` (core, 1.0 GHz), ``reg_clk`` (register port, 200 MHz, asynchronous)
+     - ``clk`` (core, 1.0 GHz), ``reg_clk`` (register port, 200 MHz at most, down to 8 MHz, asynchronous)
    * - modes
      - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
    * - resets
@@ -93,8 +93,8 @@ write issues in the rule's bank like any other operation, and the limit SRAM
 holds the new word from the next operation on.
 
 A write with clear first reports the counters as they stood (reason CLEAR), then
-zeroes the counter word. It checks no position, so a fresh rule can be armed
-with any position up to a full scale ahead.
+zeroes the counter word. It checks no position and raises no WRAP, so a fresh
+rule can be armed with any position up to a full scale ahead.
 
 A write without clear carries a base for each scale (``BASE0``, ``BASE1``): the
 count that the host armed from. Each enabled position *p* with base *c* fires at
@@ -106,7 +106,9 @@ A position armed from an up-to-date base therefore never fires at once, however
 far ahead it is, and one that the traffic passed while the write was on its way
 fires with the write. The host must arm from a count less than a scale old.
 PERIO is not checked on a write. A write that fires raises one report with all
-reasons that fired, and the notice and linked command that those imply.
+reasons that fired, and the notice and linked command that those imply. The
+write's own report (CLEAR, or the reasons that fired) uses the new word's LINK
+enable and linked rule.
 
 Reports, notices and linked commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +265,8 @@ Initialisation and ready
 After reset each bank writes zero to all 256 rows of both SRAMs, which takes 256
 cycles. The slice raises ``ready`` when that has finished. While the slice is in
 reset or initialising it returns no credit, accepts no limit write or linked
-command, and starts no sweep (ticks are still counted).
+command, and starts no sweep. A tick in the first three ``clk`` edges after
+``rst_n`` rises is lost. Later ticks are counted, during initialisation too.
 
 Clock gates
 ~~~~~~~~~~~
@@ -300,7 +303,9 @@ Top
    * - time base
      - counts ``tb_tick`` in seconds, registered tick to every slice
    * - reset synchronizers
-     - one per domain, and one pipeline flop per slice for the core reset
+     - one per domain, and one pipeline flop after the core reset's
+       synchronizer, which drives the reset of all eight slices and every top
+       unit
 
 The distributor gives each slice a credit count of 8 and sends to a slice only
 while it is ready. An event goes from the port's input flop straight to its bus
@@ -316,8 +321,9 @@ Each station holds two whole reports per slice (the slice's report credits) and
 a three-beat FIFO for the upstream stream, with beat credits between stations.
 A round serves the south slice, the north slice, then up to twice the column
 number of upstream reports, so that each of the eight slices gets an eighth of
-the output under saturation. The time stamp is the station's copy of the
-seconds count, one cycle behind the time base. The notice collector holds two
+the output under saturation. The time stamp is a copy of the seconds count,
+one cycle behind the time base, held in one register that feeds all four
+stations. The notice collector holds two
 notices per slice and serves them by round robin, and the crossbar holds two
 commands per source with a round robin per destination.
 
@@ -354,17 +360,23 @@ The protocol model of the crossing rests on two timing margins that any change
 of clock ratio or initialisation length must keep. The core samples within four
 ``clk`` cycles of seeing ``request``, less than one ``reg_clk`` period. The
 256-cycle initialisation outlasts the register side's reaction to ready falling
-(two synchronizer stages of ``reg_clk``, 10 ns).
+(two synchronizer stages of ``reg_clk``, 10 ns). They bound ``reg_clk``: one
+period must exceed four ``clk`` cycles (4 ns) and two periods must fit within
+the initialisation (256 ns), so ``reg_clk`` runs at 200 MHz at most, the rate the
+constraints time, and down to 8 MHz (two periods of 250 ns).
 
 Resets
 ------
 
 Each reset pin is synchronized into its own domain by two flops and then used as
-a synchronous reset. The core reset reaches each slice through one pipeline
-flop, and each group of top units (west edge, centre, each column's station)
-through one of its own. The ports therefore stop three ``clk`` cycles after
-``rst_n`` falls (two ``reg_clk`` cycles after ``reg_rst_n``), and a transfer
-taken in those cycles is lost with the rest of the domain's state.
+a synchronous reset. After its synchronizer the core reset passes one pipeline
+flop, which drives the reset of all eight slices and of every top unit. The
+ports therefore stop three ``clk`` cycles after ``rst_n`` falls (two ``reg_clk``
+cycles after ``reg_rst_n``), and a transfer taken in those cycles is lost with
+the rest of the domain's state. Counting rising edges after the fall, the third
+``clk`` edge is the last that can drive ``evN_ready``, ``qh_valid`` or
+``rpt_valid`` high, and the second ``reg_clk`` edge is the last that can raise
+``reg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +397,8 @@ taken in those cycles is lost with the rest of the domain's state.
      - Clears the register domain: staged words, ``COMMAND``, ``STATUS`` busy
        and aborted, and ``request``. A command already sampled by the core is completed once and
        is not reported as done. A new command waits until the core end is seen
-       idle. Event, report and notice traffic is not affected.
+       idle. Event, report and notice traffic is not affected. ``reg_clk`` may
+       stop while ``reg_rst_n`` is held low. The core domain works on.
    * - both
      - both lengths
      - each domain as above
@@ -419,7 +432,9 @@ Latency and throughput
      - ``qh_valid`` output flop
 
 The bound is 12 cycles from the edge that takes an event to the edge that drives
-``qh_valid``, so two cycles remain for a split of stage L or a spine station.
+``qh_valid``. Counted so, from the edge of cycle 1 to the edge of cycle 10, a
+notice takes 9 cycles, so three cycles remain for a split of stage L or a spine
+station.
 
 Two events per cycle are accepted for the subsystem when rules are spread over
 slices, and one per cycle into one slice on a single hot rule. Each slice takes
@@ -1196,7 +1211,7 @@ collector. Its port register sits beside the pin and reaches it 132 ps after
 the mean late arrival at SS, so an outside budget of 800 ps, which leaves 170
 ps inside, is met at the slice. A repeater flop on the spine would also serve
 within the notice latency limit of 12 cycles, but it changes the top's RTL and
-the notice latency of 10 cycles, so we give the budget instead.
+the notice latency of 9 cycles, so we give the budget instead.
 
 ``scan_in`` is timed in both modes. With ``scan_en`` at 0 the scan flops ignore
 their scan input, but the kit's Liberty times the scan input either way, and

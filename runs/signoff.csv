@@ -1,6 +1,6 @@
 name,figure,value
 condor_urr,bench_hot_events_per_kcycle,1000
-condor_urr,bench_notice_latency_cycles,10
+condor_urr,bench_notice_latency_cycles,9
 condor_urr,bench_spread_events_per_kcycle,2000
 condor_urr,cell_area_um2,4861.66
 condor_urr,core_area_um2,361663

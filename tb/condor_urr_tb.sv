@@ -289,8 +289,10 @@ module condor_urr_tb;
     rule = qh_data[12:0];
     scoreboard.notice_in(rule, qh_data[14:13]);
     notices_seen++;
+    // counted as the bound is defined (specification, Latency and throughput):
+    // clk edges from the edge that takes the event to the edge that drives qh_valid
     if (latency_watch[rule]) begin
-      latency = int'(cycle - accept_edge[rule] + 1);
+      latency = int'(cycle - accept_edge[rule]);
       latency_watch[rule] = 1'b0;
       latency_samples++;
       if (latency > worst_latency) worst_latency = latency;

@@ -27,8 +27,9 @@ module urr_reset
     .rst_n    (reg_domain_rst_n)
   );
 
-  // One flop per slice and per group of top units, placed beside what it resets.
-  // The copies are identical, so synthesis must be told to keep them apart.
+  // The copies are identical, and synthesis (synth -flatten, then opt -purge, with
+  // no keep attribute) merges them into one flop after the synchronizer, which
+  // drives the reset of all eight slices and every top unit.
   always_ff @(posedge clk) begin
     slice_rst_n <= {SLICES{core_rst_n}};
     west_rst_n <= core_rst_n;

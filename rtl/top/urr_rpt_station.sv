@@ -76,7 +76,8 @@ module urr_rpt_station
   logic [127:0]         beat;
   logic                 out_clk;
 
-  // time base copy for the stamp
+  // time base copy for the stamp (identical in the four stations, so synthesis
+  // merges them into one register)
   always_ff @(posedge clk) begin
     seconds <= seconds_in;
   end

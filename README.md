@@ -31,7 +31,7 @@ of paths through an SRAM, IR drop, power) are estimates.
 | port registers from the mean clock arrival | at most 50 ps | slice 31.4 ps, top 22.6 ps | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
-| event to quota-hold notice | at most 12 cycles | 10 cycles | top sign-off (bench run `latency`) |
+| event to quota-hold notice | at most 12 cycles | 9 cycles | top sign-off (bench run `latency`) |
 | cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,353 in the final layout | slice sign-off |
 | cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 28,124 in the final layout | top sign-off |
 | die area | slice at most 32,000 um2, top at most 366,000 um2 | slice 31,738.6 um2, top 364,585 um2 | slice sign-off, top sign-off |
