@@ -569,7 +569,41 @@ estimate. Area is the die.
      - router 0
      - 364,585
      - 2026-12-28-output-share
+   * - run F: ``make signoff`` at ``6ee5a48`` from an empty folder
+     - slice
+     - sign-off FAIL on one clock pin, slew 75.5 ps at TT (bar 60 ps)
+     - +9.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-28-run-f
+   * - run F
+     - top
+     - sign-off FAIL on levels only, which follows the slice; flat timing PASS
+     - +10.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-28-run-f
+   * - run F's placement, clock tree step of ``eaefd53``
+     - slice
+     - sign-off passed but for size, equiv and gatesim, which passed in a run of
+       their own; clock-pin slew 35.4 ps
+     - +6.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-28-run-f
 
-The RTL is frozen at commit ``28da7f9``, the last change to ``rtl/``. No report
-of the runs above called for an RTL change. A later change needs a reason from
-a report, a review or a failing test.
+The RTL of runs A to F is that of commit ``28da7f9``. Commit ``df31384`` changes
+the top's register port (the ready and seconds synchronizers take no reset),
+after a bench test showed the first read after a register reset returning
+cleared copies of core-domain state; ``3ae4e16`` changes two comments. The
+slice's RTL is unchanged since ``28da7f9``. A later change needs a reason from a
+report, a review or a failing test.
