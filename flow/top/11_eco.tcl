@@ -153,9 +153,72 @@ if {$round == 2} {
   flush $handle
 }
 
+# A buffer that the round's repair put in has an output net without extracted
+# wires, so the slew rule above reads that net as short. Such a buffer, new
+# since BEFORE (snapshot_insts) and weaker than DRIVE, takes BUFx<DRIVE> of its
+# Vt when the pins of its output net span more than SPAN_LIMIT um (half the
+# bounding box's perimeter); hold buffers keep their size.
+proc upsize_new_buffers_on_long_nets {before span_limit drive handle} {
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach cell [get_cells -quiet -filter "ref_name =~ BUFx*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $before [$inst getName]] || [$inst isDoNotTouch] || [string match hold* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+      continue
+    }
+    if {$size >= [string trimright $drive f]} {
+      continue
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    if {$span <= $span_limit} {
+      continue
+    }
+    set new_master BUFx${drive}_ASAP7_75t_$vt
+    replace_cell $cell [lindex [get_lib_cells */$new_master] 0]
+    puts $handle [format "  %s: %s to %s, output net spans %.1f um" [$inst getName] $master $new_master $span]
+    incr count
+  }
+  return $count
+}
+
 # repair_design in the repair can leave a small buffer on a long wire
 # (wire24687, a BUFx2, gave wire19427/A 440 ps at the first two-round finish)
 puts $handle "buffers upsized after the repair: [upsize_weak_buffers 250 12f $handle]"
+# That rule reads no wires on the nets the repair made. In run G's second
+# round, repair_design put wire23950, a BUFx2, on a 153 um net of scan_out[2]'s
+# path; on the final extraction it drove 43 fF, wire19352/A saw 436 ps of slew
+# against 320, and the path missed setup by 62.1 ps at SS in func mode.
+puts $handle "new buffers upsized for their output net's span:"
+puts $handle "  [upsize_new_buffers_on_long_nets $before 100 12f $handle] in all"
 
 report_stage $handle "after repair, before routing"
 set means {}
