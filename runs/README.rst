@@ -600,6 +600,38 @@ estimate. Area is the die.
      - 0
      - 31,739
      - 2026-12-28-run-f
+   * - run G: ``make`` from an empty folder, at ``75dbf80``, ``3ae4e16`` and ``3367455``
+     - slice
+     - SIGNOFF PASS at the release bars, 29 checks; clock-pin slew 33.8 ps
+     - +12.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-29-run-g
+   * - run G, first top (``3ae4e16``)
+     - top
+     - finish: one setup miss, ``scan_out[2]`` -62.1 ps, a BUFx2 that the second
+       ECO round's repair left on a 153 um net; sign-off stopped
+     - -62.1
+     - -62.1
+     - +5.4
+     - 0
+     - router 0
+     - 364,585
+     - 2026-12-29-run-g
+   * - run G, top rebuilt from its ECO rounds (``3367455``)
+     - top
+     - SIGNOFF PASS at the release bars, 30 checks; flat timing PASS, every row
+       at zero or more
+     - +17.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-29-run-g
 
 The RTL of runs A to F is that of commit ``28da7f9``. Commit ``df31384`` changes
 the top's register port (the ready and seconds synchronizers take no reset),

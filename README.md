@@ -8,41 +8,42 @@ engine. It is built in ASAP7 for a 1.0 GHz core clock as eight copies of one
 hardened rule slice (`urr_slice`, 1,024 rules and eight 256x128 SRAMs each)
 around the shared top level `condor_urr`.
 
-![Assembled subsystem, routed (run D)](runs/condor_urr_final.png)
+![Assembled subsystem, routed (run G)](runs/condor_urr_final.png)
 
 ## Targets and results
 
-Every figure below comes from run D (`runs/2026-12-27-eco-route-sessions.rst`):
-one build folder that started empty, the slice and the top's stages up to
-placement repair built at commit `c0464a0`, then `make signoff` at commit
-`1d21c11`, whose changes touch only the top's clock tree and ECO scripts, so
-make found the first part up to date by content. Both levels were built to GDS
-and signed off at the release bars, then flat timing and the own checks ran.
-Release 1.0 (commit `43b36af`) and its figures are in
-`runs/2026-12-27-release-1.0.rst`. All runs are of the RTL frozen at commit
-`28da7f9`. Figures that rest on the SRAM's abstract, typical-only model (timing
-of paths through an SRAM, IR drop, power) are estimates.
+Every figure below comes from run G (`runs/2026-12-29-run-g.rst`): one build
+folder that started empty, built by make in three parts. The slice's stages
+up to its global route ran at commit `75dbf80`; `make signoff` at `3ae4e16`
+then built the rest of the slice and a first top, whose finish showed one
+setup miss; `make signoff` at `3367455`, which fixes the ECO step behind that
+miss and empties the pending list, rebuilt the top from its first ECO round
+and ran both sign-offs at the release bars, flat timing and the own checks.
+Make kept the stages whose inputs were equal in content. The RTL is that of
+`3ae4e16` (the register port change of `df31384`). Figures that rest on the
+SRAM's abstract, typical-only model (timing of paths through an SRAM, IR drop,
+power) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +9.4 ps, top +5.9 ps, flat +5.9 ps | slice sign-off, top sign-off, flat timing |
-| hold at SS, TT and FF | 10 ps uncertainty | slice +13.2 / +10.3 / +6.7 ps at SS / TT / FF; top +27.4 / +15.7 / +5.0 ps; flat +27.4 ps at SS, +4.8 ps at FF | slice sign-off, top sign-off, flat timing |
-| clock-pin slew at TT | at most 60 ps | slice 48.7 ps, top 36.0 ps at the registers; 58.7 ps at the slice pin `u_slice0/clk` in the top's finish report (66.8 ps at SS), which the sign-off does not judge; run E's top **61.1 ps** there | slice sign-off, top sign-off, top finish |
-| port registers from the mean clock arrival | at most 50 ps | slice 31.4 ps, top 22.6 ps | slice sign-off, top sign-off |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +12.2 ps, top +17.8 ps, flat +13.6 ps | slice sign-off, top sign-off, flat timing |
+| hold at SS, TT and FF | 10 ps uncertainty | slice +18.2 / +12.8 / +4.8 ps at SS / TT / FF; top +25.5 / +13.9 / +5.4 ps; flat +22.3 ps at SS, +5.3 ps at FF | slice sign-off, top sign-off, flat timing |
+| clock-pin slew at TT | at most 60 ps | slice 33.8 ps, top 34.4 ps at the registers; 51.9 ps at the slice pin `u_slice0/clk` in the top's finish report (59.5 ps at SS), which the sign-off does not judge | slice sign-off, top sign-off, top finish |
+| port registers from the mean clock arrival | at most 50 ps | slice 33.5 ps, top 28.0 ps | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
 | event to quota-hold notice | at most 12 cycles | 9 cycles | top sign-off (bench run `latency`) |
-| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,353 in the final layout | slice sign-off |
-| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,326 at synthesis, 28,124 in the final layout | top sign-off |
+| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,373 in the final layout | slice sign-off |
+| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,443 at synthesis, 28,176 in the final layout | top sign-off |
 | die area | slice at most 32,000 um2, top at most 366,000 um2 | slice 31,738.6 um2, top 364,585 um2 | slice sign-off, top sign-off |
 | slice utilization | 53% | 53.7% at floorplan, 61.5% in the final layout | slice floorplan stage, slice sign-off |
 | channels between slices | at most 12 um | 11.88 um (11.9 um snapped to the site grid) | top floorplan stage |
-| SLVT share | at most 32% per level | slice 5.5%, top 2.7% of the final netlists' cells | own checks |
-| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.17%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
-| DRC and LVS | clean | both clean, DRC on the command's sample of windows (slice 68 of 336, top 738 of 3,686) | slice sign-off, top sign-off |
-| one slice constraint set in eight places | flat timing passes | run D **fails**: every slack and every hold row passes, one slice port row misses its setup budget, `qh_data` by 14.6 ps at `u_slice7/qh_data[3]`; run E (its top completed outside make, no top sign-off yet) passes every row, narrowest `lki_data` hold +6.5 ps, `qh_data` setup +22.5 ps | flat timing |
-| scan | full scan, every chain shifts | slice 4 chains, top 9 chains through the slices | own checks |
-| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 20 of 20 by the main runs, top 28 of 30 and 18 of 20 | slice sign-off, top sign-off |
+| SLVT share | at most 32% per level | slice 6.1%, top 4.1% of the final netlists' cells | own checks |
+| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.18%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
+| DRC and LVS | clean | both clean, DRC on the command's sample of windows | slice sign-off, top sign-off |
+| one slice constraint set in eight places | flat timing passes | FLAT TIMING PASS, every slice port row at zero or more in both modes; narrowest `tick` hold +8.0 ps (`u_slice1`), `scan_out` setup +13.3 ps, `lw_data` hold +13.6 ps, `qh_data` setup +16.5 ps | flat timing |
+| scan | full scan, every chain shifts | slice 4 chains (2,949 cycles), top 9 chains through the slices (11,020 cycles) | own checks |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 20 of 20 by the main runs, top 27 of 30 and 18 of 20 | slice sign-off, top sign-off |
 | power at TT | | 566.9 mW on the workload (estimate) | top sign-off |
 
 The cell counts are far over the estimates of the requirements, and the plan was
@@ -51,26 +52,28 @@ shows where the flops go. Every level stays under its ceiling.
 
 ## Status
 
-The table above still gives run D's figures. Run F (`runs/2026-12-28-run-f.rst`)
-is the first `make signoff` at one commit (`6ee5a48`) from an empty folder to
-the end, with no step outside make:
+Run G signs off both levels at the release bars: SIGNOFF PASS for the slice
+(29 checks) and for the top (30 checks), and `make signoff` ended with exit
+status 0 (flat timing, scan shift, four-state reset simulation, SLVT share and
+flat IR sum all pass). `signoff/pending` is empty.
 
-- Flat timing PASS with every slice port row at zero or more (setup +10.4 ps,
-  hold +27.7 ps at SS and +6.0 ps at FF; narrowest row `lki_data` setup
-  +10.5 ps), scan shift, four-state reset, SLVT share and flat IR sum (VDD
-  2.07%, VSS 1.94%) PASS.
-- **Not signed off**: the slice's sign-off fails one item, clock-pin slew
-  75.5 ps at TT on `u_bank3.cb_row[0]_reg/CLK` (bar 60 ps), and the top's
-  fails only `levels`, which follows from it; every other check of both
-  levels passed (top setup +10.4 ps, hold +7.9 ps at FF). Both stand in
-  `signoff/pending`.
-- The cause, a register left 90 um from its leaf buffer by the slice's clock
-  tree, is fixed in commit `eaefd53` (the top's far-register step now runs at
-  both levels); a slice built with it from run F's placement reads 35.4 ps.
-  No full run has been made at that commit.
-- The slice's timing view is within 3 ps of flat timing on 71 of 84 figures
-  on run F's layouts; `runs/2026-12-28-view-limits.rst` gives the causes,
-  which lie in the layout beside the pins and are not in the flow.
+Known weaknesses, written down here rather than waived:
+
+- The slice's timing view is within 3 ps of flat timing on 72 of 84 figures
+  on run G's layouts (`make view-check`, 12 findings: the scan ports up to
+  17.5 ps, `qh_data` late at TT and FF up to 8.8 ps, `qh_credit` at SS and
+  `rpt_credit` at TT under 4 ps). The causes are in
+  `runs/2026-12-28-view-limits.rst`; `doc/integration.rst` (Timing view
+  accuracy) gives the margins a chip should keep at the slice pins.
+- Mutants that the benches do not catch: in the top 5, 7 and 28 of the main
+  draw and 91 and 101 of the control draw, in the slice 2, 5, 12 and 27.
+  Slice 27 (the seconds WRAP of bank 0) and top 28 (bit 14 of the register
+  port's Gray seconds copy stuck at 0) need 16,384 or more ticks, beyond a
+  bench run at the specification's tick spacing; the others were not
+  analysed in this round.
+- Hold at FF is the narrowest figure at both levels (slice +4.8 ps, top
+  +5.4 ps, flat +5.3 ps), and the clock-pin slew at `u_slice0/clk` is
+  59.5 ps at SS (51.9 ps at TT, where the bar applies).
 
 The records in `runs/` give the causes and the next steps, and
 `doc/integration.rst` gives what a chip needs to place the subsystem or the
