@@ -87,7 +87,7 @@ synchronous to ``reg_clk``. Every output leaves from a flop.
      - in
      - 1
      - 
-     - register clock, 200 MHz at most, down to 8 MHz, asynchronous to ``clk``
+     - register clock, 200 MHz at most, down to 12 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -294,6 +294,8 @@ it reads them true.
 A write to ``COMMAND`` with go set starts a limit write for the given rule with
 the staged ``LIMIT`` and ``BASE`` words. Its ``reg_ack`` is withheld while a
 command is busy, while the core domain is not ready (in reset or initialising),
+as the port sees it, up to two ``reg_clk`` cycles late; a go acknowledged in that
+time is not written and ends with ``aborted`` set,
 and while the core end of the command crossing has not yet been seen idle after
 a register-domain reset. When the ack is given, ``busy`` is set and ``aborted``
 cleared. ``busy`` falls once the command has been written into its bank. A write

@@ -24,7 +24,7 @@ document.
    * - levels
      - ``condor_urr`` (top), ``urr_slice`` (instances ``u_slice0`` to ``u_slice7``)
    * - clocks
-     - ``clk`` (core, 1.0 GHz), ``reg_clk`` (register port, 200 MHz at most, down to 8 MHz, asynchronous)
+     - ``clk`` (core, 1.0 GHz), ``reg_clk`` (register port, 200 MHz at most, down to 12 MHz, asynchronous)
    * - modes
      - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
    * - resets
@@ -360,10 +360,12 @@ The protocol model of the crossing rests on two timing margins that any change
 of clock ratio or initialisation length must keep. The core samples within four
 ``clk`` cycles of seeing ``request``, less than one ``reg_clk`` period. The
 256-cycle initialisation outlasts the register side's reaction to ready falling
-(two synchronizer stages of ``reg_clk``, 10 ns). They bound ``reg_clk``: one
-period must exceed four ``clk`` cycles (4 ns) and two periods must fit within
-the initialisation (256 ns), so ``reg_clk`` runs at 200 MHz at most, the rate the
-constraints time, and down to 8 MHz (two periods of 250 ns).
+(three ``reg_clk`` periods, 15 ns: the register side can still start a command
+on its copy of ready two periods after ready falls, and drops ``request`` one
+period later). They bound ``reg_clk``: one period must exceed four ``clk``
+cycles (4 ns) and three periods must fit within the initialisation (256 ns), so
+``reg_clk`` runs at 200 MHz at most, the rate the constraints time, and down to
+12 MHz (three periods of 83 ns, 250 ns).
 
 Resets
 ------
