@@ -227,7 +227,8 @@ shift-mode hold across every link (eighth flat run: +12.7 ps at SS, +4.0 ps
 at FF). A synchronizer's first stage and the flop it feeds always stay together
 on a chain of the top, with the first stage first, so no chain ends on a first
 stage. The chains are stitched by placement, so the order within the top's share
-is the placement order and is given by the netlist.
+is the placement order and is given by the netlist. Each chain's share ends on
+its flop nearest its ``scan_out`` port, which drives the port through a buffer.
 
 .. list-table:: Scan chains (scan shift simulation of the rebuilt top's final netlist)
    :header-rows: 1

@@ -632,6 +632,37 @@ estimate. Area is the die.
      - 0
      - 364,585
      - 2026-12-29-run-g
+   * - run H: ``make signoff`` at ``21d830f`` from an empty folder
+     - slice
+     - sign-off FAIL on ``slack`` only: ``output_hold`` at FF, ``qh_data[7]``
+     - 
+     - 
+     - -2.7
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-29-run-h
+   * - run H, top at ``21d830f``
+     - top
+     - finish: setup -1.9 ps at ``scan_out[2]``, the chain's last flop 415 um
+       from the port; sign-off killed (exit status 137)
+     - -1.9
+     - -1.9
+     - +7.1 (finish)
+     - 0
+     - router 0
+     - 364,585
+     - 2026-12-29-run-h
+   * - run H, top from its placement with the chain end change, on the same slice
+     - top
+     - finish setup +12.0 ps; flat timing PASS; sign-off ``slack`` 30 of 30
+     - +12.0
+     - 0
+     - +6.7 (finish)
+     - 0
+     - router 0
+     - 364,585
+     - 2026-12-29-run-h
 
 The RTL of runs A to F is that of commit ``28da7f9``. Commit ``df31384`` changes
 the top's register port (the ready and seconds synchronizers take no reset),

@@ -49,8 +49,12 @@ set handle [open $top_build/12_finish_timing.rpt w]
 source flow/top/port_budgets.tcl
 meet_port_budgets 8.0 5.0 $handle
 
-# hold left under 8 ps by the last ECO round's route (hold_vt.tcl)
+# setup left under 10 ps by the last ECO round's route (setup_vt.tcl), with
+# 8 ps of hold kept through each swapped cell, then hold left under 8 ps
+# (hold_vt.tcl), with 10 ps of setup kept
 source flow/top/hold_vt.tcl
+source flow/top/setup_vt.tcl
+fix_setup_by_vt 10.0 8.0 $handle
 fix_hold_by_vt 8.0 10.0 $handle
 
 # the slice ports' hold shares as they stand after the swaps, written only

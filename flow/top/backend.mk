@@ -72,7 +72,7 @@ $(TOP_DIR)/11_eco2.odb: $(TOP_DIR)/11_eco.odb $(BUILD)/stamps/top_eco.hash
 
 # fill, the final database and its DEF and netlist, then the GDS with the
 # slice's and the cells' layouts merged in
-STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl flow/top/port_budgets.tcl flow/top/hold_vt.tcl \
+STAMP_INPUTS_top_finish := $(TOP_BACKEND) flow/top/12_finish.tcl flow/top/port_budgets.tcl flow/top/hold_vt.tcl flow/top/setup_vt.tcl \
   scripts/flat_timing/sdc_budgets.tcl constraints/urr_slice_func.sdc flow/slice/extract.tcl $(TOP_SDC) $(TOP_VIEW_FILES) \
   $(TOP_INSERTION_FILES)
 $(BUILD)/stamps/top_finish.hash: $(TOP_INSERTION_FILES)

@@ -86,7 +86,11 @@ foreach inst $held_cells {
 # Restitch by location. The clk flops fall into four bands from west to east
 # by count, and each band into a south half for chains 0 to 3, which leave
 # the south row's slice 3, and a north half for chains 4 to 7, which leave
-# slice 7. Within a chain each flop is followed by its nearest free neighbour.
+# slice 7. Each chain ends on its flop nearest its scan output port, and up to
+# that flop each flop is followed by its nearest free neighbour. The chain's
+# last flop drives the port in both modes, and in func mode that path has
+# 400 ps of output delay: a tour that ended where it happened to left chain
+# 2's last flop 415 um from its port, where its nearest flop was 197 um away.
 proc head_location {head} {
   set block [ord::get_db_block]
   lassign $head inst_name pin_name
@@ -96,6 +100,22 @@ proc head_location {head} {
     set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
   }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The unit nearest a scan output port
+proc unit_nearest_port {units port locations} {
+  lassign [head_location [list - $port]] x y
+  set best {}
+  set best_distance -1
+  foreach unit $units {
+    lassign [dict get $locations $unit] unit_x unit_y
+    set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc nearest_order {units start locations} {
@@ -160,13 +180,18 @@ foreach chain $old_chains {
   } else {
     set units $register_units
   }
-  set order [nearest_order $units [head_location $head] $locations]
+  set tail [unit_nearest_port $units $port $locations]
+  set index [lsearch -exact $units $tail]
+  set order [nearest_order [lreplace $units $index $index] [head_location $head] $locations]
+  lappend order {*}$tail
   set buffer [stitch_chain $head $order $port]
   set last [[$block findInst [lindex $order end]] getBBox]
   $buffer setLocation [$last xMin] [$last yMin]
   $buffer setPlacementStatus PLACED
   lappend chains [list $number $clock $head $port $order]
-  puts "scan chain $number on $clock: [llength $order] top flops"
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  puts [format "scan chain %s on %s: %d top flops, last %s %.1f um from %s" $number $clock [llength $order] \
+    [lindex $order end] [expr {(abs([$last xMin] - [$port_box xMin]) + abs([$last yMin] - [$port_box yMin])) / double($dbu)}] $port]
 }
 write_chains $top_build/5_place_chains.txt $chains
 

@@ -57,7 +57,22 @@ Run G signs off both levels at the release bars: SIGNOFF PASS for the slice
 status 0 (flat timing, scan shift, four-state reset simulation, SLVT share and
 flat IR sum all pass). `signoff/pending` is empty.
 
+Since run G, the top's placement ends each scan chain on its flop nearest its
+`scan_out` port, and the top's finish adds Vt swaps for setup under 10 ps
+(`runs/2026-12-29-run-h.rst`). A clean `make signoff` of the commit before
+that change had missed `output_setup` at SS on `scan_out[2]`, whose chain
+ended 415 um from the port. Run H built the top with the change on a new slice
+layout: top finish setup +12.0 ps at SS, flat timing pass, top `slack` check
+30 of 30. That run's slice failed its own sign-off on one item (below), so
+run H is not signed off, and the figures above stay those of run G.
+
 Known weaknesses, written down here rather than waived:
+
+- Run H's slice missed `output_hold` at FF by 2.7 ps (`qh_data[7]`, func and
+  shift mode); run G's slice, from the same flow, passed it. The slice's Vt
+  stage reads the constraints before the extracted wires, so its output
+  ports count from another reference register than in sign-off (4.7 ps more
+  hold), and it does not repair hold at output ports. Neither is changed yet.
 
 - The slice's timing view is within 3 ps of flat timing on 72 of 84 figures
   on run G's layouts (`make view-check`, 12 findings: the scan ports up to
@@ -92,7 +107,7 @@ inputs changes.
 | `make slice-abstract` | slice LEF and one Liberty view per corner for the top |
 | `make top-place`, `make top-repair`, `make top-congestion` | the top with the slice as a hardened macro, and its global-route congestion |
 | `make slice-finish`, `make slice-views` | slice clock tree, global and detailed routing, the ECO on extracted wires, Vt swaps on the routed database for output setup, clock-pin slew and hold, fill, GDS, then LEF, Liberty per corner, netlist and SPEF for the top |
-| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, each route in an OpenROAD session of its own, and put delay cells where a slice port's hold share comes within 12 ps of its budget, Vt swaps on the final extraction for the slice ports' setup shares and for hold under 8 ps, fill and the assembled subsystem GDS, on the slice views |
+| `make top-finish` | top clock tree, global route with setup and hold repair, detailed route, two ECO rounds on extracted wires that reroute only the nets they change, each route in an OpenROAD session of its own, and put delay cells where a slice port's hold share comes within 12 ps of its budget, Vt swaps on the final extraction for the slice ports' setup shares, for setup under 10 ps and for hold under 8 ps, fill and the assembled subsystem GDS, on the slice views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level in every mode at the release bars (`build/slice_signoff`, `build/top_signoff`; `RELEASE=0` records the figures in `runs/signoff.csv` instead), flat timing, the scan and four-state simulations, the SLVT share and the flat IR sum; two lanes, so set `THREADS` to about half the cores |
 | `make flat-timing` | flat timing across both levels and the slice port budget table (`doc/budget_table.rst`) |
 | `make view-check` | the top timed through the slice's views against flat timing at SS, TT and FF, by port group (`make view-check-cases` shows it failing on a view of the wrong corner) |
