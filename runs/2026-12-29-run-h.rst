@@ -103,9 +103,12 @@ Results of the second folder
   +20.8 ps at SS and +7.1 ps at FF. Scan shift passed for the slice's 4 chains
   and the top's 9 chains through the slices; SLVT share 5.4% (slice) and 3.0%
   (top).
-- Top sign-off: every check that had ended when this record was written
-  passed, ``slack`` with 30 of 30 items. The final verdict is in the closing
-  part below.
+- Top sign-off at the release bars: **SIGNOFF FAIL** on ``levels`` alone,
+  whose one item reads the slice's report, FAIL (below); the other 29 checks
+  passed, ``slack`` with 30 of 30 items, and ``drc``, ``lvs``, ``mutants`` and
+  ``record`` among them. The own checks and the flat IR sum (IR SUM PASS)
+  ended with exit status 0; ``make signoff`` ended with exit status 2, since
+  both sign-offs failed.
 
 The slice's hold miss
 ---------------------

@@ -655,7 +655,8 @@ estimate. Area is the die.
      - 2026-12-29-run-h
    * - run H, top from its placement with the chain end change, on the same slice
      - top
-     - finish setup +12.0 ps; flat timing PASS; sign-off ``slack`` 30 of 30
+     - sign-off FAIL on ``levels`` only, which follows the slice; ``slack`` 30 of
+       30; flat timing PASS
      - +12.0
      - 0
      - +6.7 (finish)

@@ -62,8 +62,9 @@ Since run G, the top's placement ends each scan chain on its flop nearest its
 (`runs/2026-12-29-run-h.rst`). A clean `make signoff` of the commit before
 that change had missed `output_setup` at SS on `scan_out[2]`, whose chain
 ended 415 um from the port. Run H built the top with the change on a new slice
-layout: top finish setup +12.0 ps at SS, flat timing pass, top `slack` check
-30 of 30. That run's slice failed its own sign-off on one item (below), so
+layout: top finish setup +12.0 ps at SS, flat timing pass, and a top sign-off
+that passed 29 checks (`slack` 30 of 30) and failed only `levels`, which
+reads the slice's report. That run's slice failed its own sign-off on one item (below), so
 run H is not signed off, and the figures above stay those of run G.
 
 Known weaknesses, written down here rather than waived:
