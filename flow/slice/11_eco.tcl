@@ -9,16 +9,19 @@ set out_dir $::env(SLICE_BUILD)
 set report_dir $out_dir/reports
 flow_load $out_dir/10_droute.odb
 set ::clock_tree_built 1
-flow_read_sdc $::env(SLICE_SDC)
-flow_derate
 set_routing_layers -signal $slice_min_layer-$slice_max_layer -clock $slice_clock_min_layer-$slice_max_layer
 
 # The estimates before routing read the worst paths up to 140 ps better
 # than extraction, on long nets of high fanout. This round repairs against
-# the extracted wires. One set of rules serves both corners.
+# the extracted wires. One set of rules serves both corners. The wires come
+# before the constraints, as in sign-off: the output delays count from a
+# reference register that the SDC picks by its clock arrival when it is
+# read, and without wires it picks another register than sign-off does.
 foreach corner $flow_corners {
   read_spef -corner $corner $out_dir/10_droute.spef
 }
+flow_read_sdc $::env(SLICE_SDC)
+flow_derate
 
 proc report_stage {handle label} {
   global flow_corners

@@ -6,11 +6,15 @@ source [file join [file dirname [info script]] settings.tcl]
 set out_dir $::env(SLICE_BUILD)
 flow_load $out_dir/11_eco.odb
 set ::clock_tree_built 1
-flow_read_sdc $::env(SLICE_SDC)
-flow_derate
+# The wires come before the constraints, as in sign-off: the output delays
+# count from a reference register that the SDC picks by its clock arrival
+# when it is read, and without wires it picks another register than
+# sign-off does.
 foreach corner $flow_corners {
   read_spef -corner $corner $out_dir/11_eco.spef
 }
+flow_read_sdc $::env(SLICE_SDC)
+flow_derate
 set block [ord::get_db_block]
 
 # The cells between a port register and its output pin, from the register
@@ -173,15 +177,15 @@ puts "clock buffer Vt swaps: $clock_swaps"
 # tree start from the top's column buffer. The clean build of 4e37af6 had
 # +0.6 ps at FF on such a path in the slice and -2.2 ps in flat timing (2.8
 # ps worse), and earlier records read 4 to 6 ps. Such paths therefore take
-# hold_target_internal. A path from an input port keeps hold_target: flat
-# timing judges it against the port budgets, and its cells set the arcs of
-# the slice's timing view.
+# hold_target_internal. A path from an input port or to an output port
+# keeps hold_target: flat timing judges it against the port budgets, and its
+# cells set the arcs of the slice's timing view.
 set hold_target 3.0
 set hold_target_internal 8.0
 set slower [dict create SL {L R} L {R} R {}]
 set hold_swaps 0
 foreach pin [sta::endpoints] {
-  if {[$pin is_top_level_port] || [get_property $pin slack_min] >= $hold_target_internal} {
+  if {[get_property $pin slack_min] >= $hold_target_internal} {
     continue
   }
   set name [get_full_name $pin]
@@ -193,6 +197,10 @@ foreach pin [sta::endpoints] {
     if {[$path_pin is_top_level_port]} {
       set target $hold_target
     }
+  }
+  set end_inst {}
+  if {![$pin is_top_level_port]} {
+    set end_inst [[[sta::sta_to_db_pin $pin] getInst] getName]
   }
   if {$before >= $target} {
     continue
@@ -215,7 +223,7 @@ foreach pin [sta::endpoints] {
         set clock_cell 1
       }
     }
-    if {!$clock_cell && $inst ni $cells && [$inst getName] ne [[[sta::sta_to_db_pin $pin] getInst] getName]} {
+    if {!$clock_cell && $inst ni $cells && [$inst getName] ne $end_inst} {
       lappend cells $inst
     }
   }
