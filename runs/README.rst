@@ -664,6 +664,28 @@ estimate. Area is the die.
      - router 0
      - 364,585
      - 2026-12-29-run-h
+   * - run I: ``make signoff`` at ``5692fa8`` from an empty folder
+     - slice
+     - SIGNOFF PASS at the release bars, 29 checks; ``qh_data[3]`` output
+       hold +3.6 ps at FF
+     - +3.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 31,739
+     - 2026-12-30-run-i
+   * - run I, top
+     - top
+     - SIGNOFF PASS at the release bars, 30 checks; flat timing PASS, every row
+       at zero or more; ``make signoff`` exit status 0
+     - +22.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 364,585
+     - 2026-12-30-run-i
 
 The RTL of runs A to F is that of commit ``28da7f9``. Commit ``df31384`` changes
 the top's register port (the ready and seconds synchronizers take no reset),

@@ -8,40 +8,33 @@ engine. It is built in ASAP7 for a 1.0 GHz core clock as eight copies of one
 hardened rule slice (`urr_slice`, 1,024 rules and eight 256x128 SRAMs each)
 around the shared top level `condor_urr`.
 
-![Assembled subsystem, routed (run G)](runs/condor_urr_final.png)
+![Assembled subsystem, routed (run I)](runs/condor_urr_final.png)
 
 ## Targets and results
 
-Every figure below comes from run G (`runs/2026-12-29-run-g.rst`): one build
-folder that started empty, built by make in three parts. The slice's stages
-up to its global route ran at commit `75dbf80`; `make signoff` at `3ae4e16`
-then built the rest of the slice and a first top, whose finish showed one
-setup miss; `make signoff` at `3367455`, which fixes the ECO step behind that
-miss and empties the pending list, rebuilt the top from its first ECO round
-and ran both sign-offs at the release bars, flat timing and the own checks.
-Make kept the stages whose inputs were equal in content. The RTL is that of
-`3ae4e16` (the register port change of `df31384`). Figures that rest on the
-SRAM's abstract, typical-only model (timing of paths through an SRAM, IR drop,
-power) are estimates.
+Every figure below comes from run I (`runs/2026-12-30-run-i.rst`): one
+`make signoff THREADS=8` at commit `5692fa8`, in a clone whose build folder
+started empty. Figures that rest on the SRAM's abstract, typical-only model
+(timing of paths through an SRAM, IR drop, power) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +12.2 ps, top +17.8 ps, flat +13.6 ps | slice sign-off, top sign-off, flat timing |
-| hold at SS, TT and FF | 10 ps uncertainty | slice +18.2 / +12.8 / +4.8 ps at SS / TT / FF; top +25.5 / +13.9 / +5.4 ps; flat +22.3 ps at SS, +5.3 ps at FF | slice sign-off, top sign-off, flat timing |
-| clock-pin slew at TT | at most 60 ps | slice 33.8 ps, top 34.4 ps at the registers; 51.9 ps at the slice pin `u_slice0/clk` in the top's finish report (59.5 ps at SS), which the sign-off does not judge | slice sign-off, top sign-off, top finish |
-| port registers from the mean clock arrival | at most 50 ps | slice 33.5 ps, top 28.0 ps | slice sign-off, top sign-off |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | slice +3.1 ps (`qh_data[3]`), top +22.3 ps, flat +10.5 ps | slice sign-off, top sign-off, flat timing |
+| hold at SS, TT and FF | 10 ps uncertainty | slice +15.4 / +8.5 / +3.6 ps at SS / TT / FF (FF: `qh_data[3]`); top +23.6 / +15.9 / +7.9 ps; flat +23.6 ps at SS, +6.3 ps at FF | slice sign-off, top sign-off, flat timing |
+| clock-pin slew at TT | at most 60 ps | slice 34.9 ps, top 36.7 ps at the registers; 58.7 ps at the slice pin `u_slice0/clk` in the top's finish report (66.7 ps at SS), which the sign-off does not judge | slice sign-off, top sign-off, top finish |
+| port registers from the mean clock arrival | at most 50 ps | slice 31.6 ps, top 26.7 ps | slice sign-off, top sign-off |
 | spread throughput | 2 events per cycle | 2,000 per 1,000 cycles | top sign-off (bench run `workload`) |
 | hot-rule throughput | 1 event per cycle into one slice | 1,000 per 1,000 cycles, top and slice | top and slice sign-off (bench runs `hot`) |
 | event to quota-hold notice | at most 12 cycles | 9 cycles | top sign-off (bench run `latency`) |
-| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,373 in the final layout | slice sign-off |
-| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,443 at synthesis, 28,176 in the final layout | top sign-off |
+| cells, slice | about 39,000 (estimate 22,000, ceiling 44,000) | 38,941 at synthesis, 53,337 in the final layout | slice sign-off |
+| cells, top | about 17,300 (estimate 14,000, ceiling 28,000) | 17,443 at synthesis, 28,031 in the final layout | top sign-off |
 | die area | slice at most 32,000 um2, top at most 366,000 um2 | slice 31,738.6 um2, top 364,585 um2 | slice sign-off, top sign-off |
 | slice utilization | 53% | 53.7% at floorplan, 61.5% in the final layout | slice floorplan stage, slice sign-off |
 | channels between slices | at most 12 um | 11.88 um (11.9 um snapped to the site grid) | top floorplan stage |
-| SLVT share | at most 32% per level | slice 6.1%, top 4.1% of the final netlists' cells | own checks |
-| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.18%, top 1.89%, flat 2.06% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
+| SLVT share | at most 32% per level | slice 5.3%, top 3.0% of the final netlists' cells | own checks |
+| static IR drop | 3% flat (0.5% slice, 2.5% top) | slice 0.18%, top 1.89%, flat 2.07% VDD and 1.94% VSS (estimates) | slice sign-off, top sign-off, IR sum |
 | DRC and LVS | clean | both clean, DRC on the command's sample of windows | slice sign-off, top sign-off |
-| one slice constraint set in eight places | flat timing passes | FLAT TIMING PASS, every slice port row at zero or more in both modes; narrowest `tick` hold +8.0 ps (`u_slice1`), `scan_out` setup +13.3 ps, `lw_data` hold +13.6 ps, `qh_data` setup +16.5 ps | flat timing |
+| one slice constraint set in eight places | flat timing passes | FLAT TIMING PASS, every slice port row at zero or more in both modes; narrowest `ready` setup +11.4 ps (`u_slice4`), `lw_data` setup +11.7 ps and hold +13.6 ps, `scan_out` setup +17.5 ps, `tick` hold +18.6 ps, `qh_data` setup +55.1 ps | flat timing |
 | scan | full scan, every chain shifts | slice 4 chains (2,949 cycles), top 9 chains through the slices (11,020 cycles) | own checks |
 | mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 20 of 20 by the main runs, top 27 of 30 and 18 of 20 | slice sign-off, top sign-off |
 | power at TT | | 566.9 mW on the workload (estimate) | top sign-off |
@@ -52,29 +45,18 @@ shows where the flops go. Every level stays under its ceiling.
 
 ## Status
 
-Run G signs off both levels at the release bars: SIGNOFF PASS for the slice
+Run I signs off both levels at the release bars: SIGNOFF PASS for the slice
 (29 checks) and for the top (30 checks), and `make signoff` ended with exit
 status 0 (flat timing, scan shift, four-state reset simulation, SLVT share and
 flat IR sum all pass). `signoff/pending` is empty.
 
-Since run G, the top's placement ends each scan chain on its flop nearest its
-`scan_out` port, and the top's finish adds Vt swaps for setup under 10 ps
-(`runs/2026-12-29-run-h.rst`). A clean `make signoff` of the commit before
-that change had missed `output_setup` at SS on `scan_out[2]`, whose chain
-ended 415 um from the port. Run H built the top with the change on a new slice
-layout: top finish setup +12.0 ps at SS, flat timing pass, and a top sign-off
-that passed 29 checks (`slack` 30 of 30) and failed only `levels`, which
-reads the slice's report. That run's slice failed its own sign-off on one item (below), so
-run H is not signed off, and the figures above stay those of run G.
-
 Known weaknesses, written down here rather than waived:
 
-- Run H's slice missed `output_hold` at FF by 2.7 ps (`qh_data[7]`, func and
-  shift mode); run G's slice, from the same flow, passed it. The slice's Vt
-  stage reads the constraints before the extracted wires, so its output
-  ports count from another reference register than in sign-off (4.7 ps more
-  hold), and it does not repair hold at output ports. Neither is changed yet.
-
+- The slice's outputs have the least margin: `qh_data[3]` has +3.1 ps of
+  setup at SS and +3.6 ps of hold at FF in the slice's sign-off. The slice's
+  Vt stage read +6.5 ps of setup on the same layout, so the stage and
+  sign-off still differ by about 3 ps on the outputs; the cause is not
+  known.
 - The slice's timing view is within 3 ps of flat timing on 72 of 84 figures
   on run G's layouts (`make view-check`, 12 findings: the scan ports up to
   17.5 ps, `qh_data` late at TT and FF up to 8.8 ps, `qh_credit` at SS and
@@ -87,9 +69,9 @@ Known weaknesses, written down here rather than waived:
   port's Gray seconds copy stuck at 0) need 16,384 or more ticks, beyond a
   bench run at the specification's tick spacing; the others were not
   analysed in this round.
-- Hold at FF is the narrowest figure at both levels (slice +4.8 ps, top
-  +5.4 ps, flat +5.3 ps), and the clock-pin slew at `u_slice0/clk` is
-  59.5 ps at SS (51.9 ps at TT, where the bar applies).
+- Hold at FF is the narrowest hold figure at every level (slice +3.6 ps,
+  top +7.9 ps, flat +6.3 ps), and the clock-pin slew at `u_slice0/clk` is
+  66.7 ps at SS (58.7 ps at TT, where the bar applies).
 
 The records in `runs/` give the causes and the next steps, and
 `doc/integration.rst` gives what a chip needs to place the subsystem or the
